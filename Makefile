@@ -4,6 +4,7 @@
 
 include flow/common/common.mk
 include $(sort $(wildcard flow/*/rules.mk))
+include flow/reports.mk
 
 .PHONY: help model test bench ci
 
