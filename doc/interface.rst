@@ -310,7 +310,7 @@ Registers
      - ``FRAME_ROWS``
      - RW
      - ``0800``
-     - bits 11:0 rows per frame, 2 to 2,048. Other values act as 2,048
+     - bits 11:0 rows per frame, 2 to 2,048. Other values act as 2,048. Each lane reads it in its own pixel-clock domain at every header, so change it only while no camera sends a row or while the lanes are held by ``LANE_RESET``
    * - ``03``
      - ``LATENCY_MAX``
      - RO, write clears

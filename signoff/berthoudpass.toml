@@ -43,7 +43,44 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan_replace swaps the top's flip-flops for scan flip-flops after the floorplan"
 
-# lock-up latches where a scan chain passes from one clock tree to the next
+# clock-domain crossings, drafted from the crossings check's own list
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.read_gray", "u_lane*.write_gray", "u_spi.read_toggle", "u_spi.write_toggle"]
+reason = "Gray-coded FIFO pointers and the SPI toggle handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.g_entry[*].entry_q"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.hold_address", "u_spi.write_address", "u_spi.write_data"]
+reason = "SPI command held from its toggle until the core takes it, clocked by a gate that the toggle's synchronizer opens"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_spi.cfg_lane_reset"]
+modes = ["func"]
+reason = "the pad reset and the lane reset bits assert the reset synchronizers of each domain and nothing else"
+
+[[crossing]]
+scheme = "static"
+from = ["u_spi.cfg_frame_rows"]
+reason = "FRAME_ROWS changes only while no camera sends a row or the lanes are held by LANE_RESET (interface specification, Registers)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi.read_hold"]
+to = ["u_spi.shift_out", "u_spi.spi_miso"]
+reason = "read data is loaded a few core cycles after bit 7 of a frame and shifted out from bit 16, eight spi_sclk periods later, so it is stable when taken"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n", "u_clk_rst.u_core_reset.u_stage_2"]
+reason = "the SPI frame logic has no synchronizer: spi_cs_n and the core reset hold it in reset between frames, and it leaves reset on spi_cs_n falling 40 ns ahead of the first spi_sclk edge"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
