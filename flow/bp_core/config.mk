@@ -67,16 +67,13 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL = $(FLOW_BP_CORE)/pins.tcl
+# Fix each bank's registers and ties under their SRAM pins, and keep other logic out of the channels
+# until global placement is done
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_BP_CORE)/channels.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_BP_CORE)/hooks/post_global_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_BP_CORE)/hooks/post_global_place_skip_io.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_BP_CORE)/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_BP_CORE)/hooks/post_detail_place.tcl
 
-# Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_BP_CORE)/clock.tcl
-
-# Routing and finish
-export SKIP_REPORT_METRICS = 1
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Clock tree, routing and finish
+include $(FLOW_BP_CORE)/route.mk

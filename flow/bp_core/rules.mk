@@ -1,6 +1,9 @@
 # Core partition rules
 
 BP_CORE := $(BUILD)/bp_core
+
+# Pin the partition at eight threads, since its runs repeat exactly only at a fixed count
+BP_CORE_THREADS := 8
 BP_CORE_FLOW := flow/bp_core
 BP_CORE_JSON := designs/bp_core.json
 BP_CORE_RTL ?= $(shell $(PYTHON) flow/common/design_files.py $(BP_CORE_JSON))
@@ -8,7 +11,7 @@ BP_CORE_WORK := $(abspath $(BP_CORE))/orfs
 BP_CORE_RESULTS := $(BP_CORE_WORK)/results/ihp-sg13g2/bp_core/base
 BP_CORE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(BP_CORE_FLOW)/config.mk) WORK_HOME=$(BP_CORE_WORK) \
-	NUM_CORES=$(THREADS) BP_CORE_RTL="$(abspath $(BP_CORE_RTL))"
+	NUM_CORES=$(BP_CORE_THREADS) BP_CORE_RTL="$(abspath $(BP_CORE_RTL))"
 BP_CORE_SDC := constraints/bp_core_func.sdc constraints/bp_core_shift.sdc
 
 .PHONY: bp_core-synth bp_core-floorplan bp_core-place bp_core-check bp_core-check-fails \
@@ -41,7 +44,8 @@ $(BP_CORE)/floorplan.odb: $(BP_CORE)/stamps/floorplan $(BP_CORE)/synth.odb
 
 # Pins, scan chains and placement
 $(BP_CORE)/stamps/place: $(BP_CORE)/stamps/floorplan FORCE
-	$(call content_stamp,$< $(BP_CORE_FLOW)/config.mk $(BP_CORE_FLOW)/pins.tcl \
+	$(call content_stamp,$< $(BP_CORE_FLOW)/config.mk $(BP_CORE_FLOW)/pins.tcl $(BP_CORE_FLOW)/channels.tcl \
+		$(BP_CORE_FLOW)/hooks/post_global_place.tcl \
 		$(BP_CORE_FLOW)/hooks/post_global_place_skip_io.tcl $(BP_CORE_FLOW)/hooks/pre_detail_place.tcl \
 		$(BP_CORE_FLOW)/hooks/post_detail_place.tcl flow/common/rebuffer.tcl)
 
@@ -107,3 +111,50 @@ bp_core-picture: $(BP_CORE)/place.odb
 
 bp_core-clean:
 	rm -rf $(BP_CORE)/orfs $(BP_CORE)/stamps $(BP_CORE)/*.odb $(BP_CORE)/synth.v
+
+# Clock tree, with setup and hold repair against the propagated clock
+.PHONY: bp_core-cts bp_core-grt bp_core-route bp_core-final bp_core-views
+bp_core-cts: $(BP_CORE)/cts.odb
+bp_core-grt: $(BP_CORE)/grt.odb
+bp_core-route: $(BP_CORE)/route.odb
+bp_core-final: $(BP_CORE)/final.odb $(BP_CORE)/final.gds
+bp_core-views: $(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(BP_CORE)/final/bp_core_fast.lib
+
+$(BP_CORE)/stamps/cts: $(BP_CORE)/stamps/place FORCE
+	$(call content_stamp,$< $(BP_CORE_FLOW)/route.mk $(BP_CORE_FLOW)/clock.tcl)
+
+$(BP_CORE)/cts.odb: $(BP_CORE)/stamps/cts $(BP_CORE)/place.odb
+	$(call timed,bp_core-cts,$(BP_CORE),$(BP_CORE_ORFS) do-cts)
+	cp $(BP_CORE_RESULTS)/4_cts.odb $@
+
+# Global route with the input diodes, antenna repair and repair on routed estimates
+$(BP_CORE)/stamps/grt: $(BP_CORE)/stamps/cts FORCE
+	$(call content_stamp,$< $(BP_CORE_FLOW)/hooks/pre_global_route.tcl)
+
+$(BP_CORE)/grt.odb: $(BP_CORE)/stamps/grt $(BP_CORE)/cts.odb
+	$(call timed,bp_core-grt,$(BP_CORE),$(BP_CORE_ORFS) do-5_1_grt)
+	cp $(BP_CORE_RESULTS)/5_1_grt.odb $@
+	@sed -n '/GRT-0096/,/^Total/p' $(BP_CORE)/logs/bp_core-grt.log | tail -9
+
+# Detailed route and fill cells
+$(BP_CORE)/route.odb: $(BP_CORE)/grt.odb
+	$(call timed,bp_core-route,$(BP_CORE),$(BP_CORE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(BP_CORE_RESULTS)/5_route.odb $@
+
+# Extraction, final reports and the GDS with the SRAMs merged
+$(BP_CORE)/final.odb $(BP_CORE)/final.gds &: $(BP_CORE)/route.odb
+	$(call timed,bp_core-finish,$(BP_CORE),$(BP_CORE_ORFS) do-finish do-gds)
+	cp $(BP_CORE_RESULTS)/6_final.odb $(BP_CORE)/final.odb
+	cp $(BP_CORE_RESULTS)/6_final.gds $(BP_CORE)/final.gds
+	cp $(BP_CORE_RESULTS)/6_final.v $(BP_CORE)/final.v
+	cp $(BP_CORE_RESULTS)/6_final.spef $(BP_CORE)/final.spef
+
+# Routed abstract for the top, one corner a session, from the extracted wires
+$(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(BP_CORE)/final/bp_core_fast.lib &: $(BP_CORE)/final.odb flow/common/abstract.tcl
+	@mkdir -p $(BP_CORE)/final
+	$(call timed,bp_core-views-slow,$(BP_CORE),CORNER=slow DB=$(abspath $<) SPEF=$(abspath $(BP_CORE))/final.spef \
+		OUT=$(abspath $(BP_CORE))/final BP_CORE_SDC=$(abspath constraints/bp_core_func.sdc) \
+		$(OPENROAD) -threads $(THREADS) -exit flow/common/abstract.tcl)
+	$(call timed,bp_core-views-fast,$(BP_CORE),CORNER=fast DB=$(abspath $<) SPEF=$(abspath $(BP_CORE))/final.spef \
+		OUT=$(abspath $(BP_CORE))/final BP_CORE_SDC=$(abspath constraints/bp_core_func.sdc) \
+		$(OPENROAD) -threads $(THREADS) -exit flow/common/abstract.tcl)

@@ -5,7 +5,13 @@ set ::timing_model_view 1
 set ::env(SCAN_CONTROLS_FREE) 1
 source [file dirname [info script]]/../bp_core/setup.tcl
 read_sdc $::env(BP_CORE_SDC)
-estimate_parasitics -placement
+
+# Take the routed partition's extracted wires where they exist, else estimate them from placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the LEF once, from the slow session
 set design [current_design]

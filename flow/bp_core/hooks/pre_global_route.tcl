@@ -1,0 +1,30 @@
+# Core partition before global routing
+
+# Put an antenna diode on every input pin's net beside the pin
+# The partition's abstract carries no antenna area, so the top's wire on each input would otherwise reach
+# the gate inside unprotected.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] eq "core_clk"} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set diode [odb::dbInst_create $block $diode_master "input_diode_$name"]
+  [$diode findITerm A] connect $net
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+puts "Input antenna diodes: $diodes"
+
+# Legalize the diodes and connect their supplies
+detailed_placement
+check_placement -verbose
+global_connect
