@@ -62,3 +62,152 @@ constraints-check-fails:
 	done; \
 	if [ $$status -eq 0 ]; then echo "constraints_check.tcl passed a faulty constraint set"; exit 1; fi; \
 	echo "constraints_check.tcl refused the faulty constraint set, as it must"
+
+# Views of the routed design, as the sign-off run extracts them. REPORTS_VIEWS=placed reads the placed databases
+# with estimated parasitics instead, which exercises the scripts before routing and judges nothing.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+REPORTS_VIEWS ?= routed
+CORNER_NAME_slow := slow_1p08V_125C
+CORNER_NAME_fast := fast_1p32V_m40C
+ifeq ($(REPORTS_VIEWS),placed)
+TOP_DB := $(BUILD)/berthoudpass/place.odb
+NETLIST_bp_core := $(REPORTS)/placed/bp_core.v
+NETLIST_berthoudpass := $(REPORTS)/placed/berthoudpass.v
+spef = $(REPORTS)/placed/$(1).spef
+top_parasitics = placement
+else
+TOP_DB := $(BUILD)/berthoudpass/final.odb
+NETLIST_bp_core := $(SIGNOFF_OUT)/bp_core/layout/final.v
+NETLIST_berthoudpass := $(SIGNOFF_OUT)/berthoudpass/layout/final.v
+spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(CORNER_NAME_$(2)).spef
+top_parasitics = $(call spef,berthoudpass,$(1))
+endif
+
+# Every report reruns on each call and reads what the flow left in build/, because a prerequisite on a database
+# or view would let make rebuild the flow's stages from here.
+
+# Netlist and estimated parasitics of each placed level
+$(REPORTS)/placed/%.v $(REPORTS)/placed/%.spef &: FORCE
+	$(call require,$(BUILD)/$*/place.odb $(LIBERTY_$*_slow),$*-place)
+	@mkdir -p $(@D)
+	$(call timed,placed-views-$*,$(REPORTS),DB=$(BUILD)/$*/place.odb LIBERTY="$(LIBERTY_$*_slow)" NETLIST=$(REPORTS)/placed/$*.v \
+		SPEF=$(REPORTS)/placed/$*.spef $(OPENROAD) -threads 1 -exit scripts/placed_views.tcl)
+
+.PHONY: lane-output-report lane-output-report-fails flat-timing clock-report clock-report-fails
+
+# Camera lane spread and output window, one corner a session because out_clk is a forwarded clock
+PAD_LIBERTY := $(IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib $(IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+$(REPORTS)/lanes/%.txt: FORCE $(if $(filter placed,$(REPORTS_VIEWS)),$(REPORTS)/placed/berthoudpass.v)
+	$(call require,$(TOP_DB) $(filter-out placement,$(call top_parasitics,$*)) $(LIBERTY_berthoudpass_$*),berthoudpass final database and signoff run)
+	@mkdir -p $(@D)
+	$(call timed,lane-output-$*,$(REPORTS),CORNER=$* DB=$(TOP_DB) PARASITICS=$(call top_parasitics,$*) \
+		SDC=constraints/berthoudpass_func.sdc LIBERTY="$(LIBERTY_berthoudpass_$*)" TABLE=$@.new \
+		$(OPENROAD) -threads 1 -exit scripts/lane_output_report.tcl)
+	@mv $@.new $@
+
+lane-output-report: $(REPORTS)/lanes/slow.txt $(REPORTS)/lanes/fast.txt
+	@$(PYTHON) scripts/lane_output_report.py $(addprefix --pad-liberty ,$(PAD_LIBERTY)) \
+		slow=$(REPORTS)/lanes/slow.txt fast=$(REPORTS)/lanes/fast.txt > $(REPORTS)/lanes/report.txt; \
+	status=$$?; cat $(REPORTS)/lanes/report.txt; exit $$status
+
+# Tables with a late bit on lane 2 and a short hold on out_valid, which the report must refuse for those faults
+lane-output-report-fails:
+	@mkdir -p $(REPORTS)
+	@$(PYTHON) scripts/lane_output_report.py $(addprefix --pad-liberty ,$(PAD_LIBERTY)) \
+		slow=tests/cases/lane_output_slow.txt fast=tests/cases/lane_output_fast.txt > $(REPORTS)/lanes_faults.txt; \
+	status=$$?; grep -E '^FAIL (lane 2 spread|output window)' $(REPORTS)/lanes_faults.txt; \
+	for fault in "lane 2 spread" "output window fast"; do \
+		if ! grep -q "^FAIL $$fault:" $(REPORTS)/lanes_faults.txt; then \
+			echo "lane_output_report.py missed the fault: $$fault"; exit 1; fi; \
+	done; \
+	if [ $$status -ne 1 ]; then echo "lane_output_report.py did not refuse the faulty tables (status $$status)"; exit 1; fi; \
+	echo "lane_output_report.py refused the faulty tables, as it must"
+
+# Flat timing of both levels in each mode and corner, one session each, with bp_core's parasitics under u_core
+LIBERTY_flat_slow := $(LIBERTY_bp_core_slow) $(IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib
+LIBERTY_flat_fast := $(LIBERTY_bp_core_fast) $(IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+FLAT_INPUTS = $(NETLIST_bp_core) $(NETLIST_berthoudpass) $(call spef,bp_core,$(1)) $(call spef,berthoudpass,$(1)) \
+	$(LIBERTY_flat_$(1))
+FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/flat/$(mode)_$(corner).rpt))
+
+define flat_session
+$(REPORTS)/flat/$(1)_$(2).rpt: FORCE $(if $(filter placed,$(REPORTS_VIEWS)),$(NETLIST_bp_core) $(NETLIST_berthoudpass))
+	$$(call require,$(call FLAT_INPUTS,$(2)),bp_core and berthoudpass signoff runs)
+	@mkdir -p $$(@D)
+	$$(call timed,flat-$(1)-$(2),$(REPORTS),CORNER=$(2) MODE=$(1) LIBERTY="$(LIBERTY_flat_$(2))" \
+		TOP_NETLIST=$(NETLIST_berthoudpass) CORE_NETLIST=$(NETLIST_bp_core) \
+		TOP_SPEF=$(call spef,berthoudpass,$(2)) CORE_SPEF=$(call spef,bp_core,$(2)) \
+		SDC=constraints/berthoudpass_$(1).sdc $(if $(filter func,$(1)),CLOCK_TABLE=$(REPORTS)/flat/clock_$(2).txt) \
+		$$(STA) -no_splash -exit scripts/flat_timing.tcl)
+	@cp $(REPORTS)/logs/flat-$(1)-$(2).log $$@
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_session,$(mode),$(corner)))))
+
+flat-timing: $(FLAT_SESSIONS)
+	@printf "%-6s %-6s %10s %10s %10s %10s\n" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"
+	@failed=0; for report in $(FLAT_SESSIONS); do \
+		line=$$(grep '^flat_timing: mode' $$report) || { echo "FAIL $$report has no summary line"; failed=1; continue; }; \
+		set -- $$line; printf "%-6s %-6s %10s %10s %10s %10s\n" $$3 $$5 $$7 $$9 $${11} $${13}; \
+		if awk "BEGIN { exit !($$7 < 0 || $${11} < 0) }"; then failed=1; fi; \
+	done; \
+	for report in $(FLAT_SESSIONS); do sed -n '/^== worst setup paths into/,/^== worst paths across/p' $$report | head -14; done; \
+	if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL, negative slack or a session without its summary"; exit 1; fi; \
+	echo "flat-timing: setup and hold met in every mode and corner"
+
+# core_clk insertion and spread from the pad at both levels, from the flat sessions in func mode
+clock-report: $(REPORTS)/flat/func_slow.rpt $(REPORTS)/flat/func_fast.rpt
+	@$(PYTHON) scripts/clock_report.py slow=$(REPORTS)/flat/clock_slow.txt fast=$(REPORTS)/flat/clock_fast.txt \
+		> $(REPORTS)/flat/clock_report.txt; status=$$?; cat $(REPORTS)/flat/clock_report.txt; exit $$status
+
+# A tree that reaches bp_core late, which the clock report must refuse
+clock-report-fails:
+	@mkdir -p $(REPORTS)
+	@$(PYTHON) scripts/clock_report.py slow=tests/cases/clock_table_late.txt > $(REPORTS)/clock_faults.txt; \
+	status=$$?; grep '^FAIL' $(REPORTS)/clock_faults.txt; \
+	for fault in "slow insertion" "slow spread"; do \
+		if ! grep -q "^FAIL $$fault:" $(REPORTS)/clock_faults.txt; then \
+			echo "clock_report.py missed the fault: $$fault"; exit 1; fi; \
+	done; \
+	if [ $$status -ne 1 ]; then echo "clock_report.py did not refuse the late tree (status $$status)"; exit 1; fi; \
+	echo "clock_report.py refused the late tree, as it must"
+
+# Floorplan targets of both levels by their own check, and the static IR drop of both levels added per rail
+.PHONY: ir-report ir-report-fails
+ir-report:
+	$(call require,$(BUILD)/bp_core/place.odb $(BUILD)/berthoudpass/place.odb,bp_core-place berthoudpass-place)
+	@mkdir -p $(REPORTS)/ir
+	@failed=""; \
+	for level in bp_core berthoudpass; do \
+		echo "== ir-report: floorplan of $$level"; \
+		$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD)/$$level/place.odb flow/$$level/targets.json \
+			> $(REPORTS)/ir/floorplan_$$level.txt 2>&1 || failed="$$failed floorplan/$$level"; \
+		grep -E '^(PASS|FAIL) (utilization|aspect|keepout|pin sides)|^FAIL|^check_floorplan' $(REPORTS)/ir/floorplan_$$level.txt; \
+	done; \
+	echo "== ir-report: static IR drop per rail"; \
+	$(PYTHON) scripts/ir_report.py --core $(SIGNOFF_OUT)/bp_core/report.json --top $(SIGNOFF_OUT)/berthoudpass/report.json \
+		> $(REPORTS)/ir/ir.txt 2>&1 || failed="$$failed ir"; \
+	cat $(REPORTS)/ir/ir.txt; \
+	if [ -n "$$failed" ]; then echo "ir-report: FAIL in$$failed"; exit 1; fi; \
+	echo "ir-report: floorplan targets and IR drop met"
+
+# Sign-off figures in which bp_core and the top each keep their own budget but add to more than the chip's limit
+ir-report-fails:
+	@mkdir -p $(REPORTS)
+	@$(PYTHON) scripts/ir_report.py --core tests/cases/ir_bp_core.json --top tests/cases/ir_berthoudpass.json \
+		> $(REPORTS)/ir_faults.txt; status=$$?; grep '^FAIL' $(REPORTS)/ir_faults.txt; \
+	if ! grep -q '^FAIL rail VDD:' $(REPORTS)/ir_faults.txt; then echo "ir_report.py missed the fault: rail VDD"; exit 1; fi; \
+	if [ $$status -ne 1 ]; then echo "ir_report.py did not refuse the drops (status $$status)"; exit 1; fi; \
+	echo "ir_report.py refused the drops that add beyond the chip's limit, as it must"
+
+# Every report of the project's own, and each of its checks shown to refuse a faulty input. The flat sessions
+# serve both flat-timing and clock-report, so those two share one make call.
+reports-fails: constraints-check-fails lane-output-report-fails clock-report-fails ir-report-fails
+
+reports: reports-fails
+	@failed=""; \
+	for targets in constraints-check lane-output-report "flat-timing clock-report" ir-report; do \
+		$(MAKE) --no-print-directory -k $$targets || failed="$$failed $$targets"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reports: FAIL in$$failed"; exit 1; fi; \
+	echo "reports: every report passes"
