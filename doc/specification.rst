@@ -775,6 +775,208 @@ every full build.
      - Placed databases
      - 52,815 in ``bp_core``, 15,136 at the top at depth 8
 
+Timing, floorplan and power reports
+-----------------------------------
+
+The ``signoff`` command times each level alone, and at the top it times
+``bp_core`` through its timing view. The project's own reports cover what that
+leaves out. They check the constraint sets against the timer's own checks,
+time both levels flat, measure the ``core_clk`` tree from its pad, measure the
+camera lanes and the output window, and add the IR drop of both levels. Their
+limits are those in the Targets section. Each report is a make target, and
+``make reports`` runs them all after showing that each one refuses a faulty
+input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Target
+     - Reads
+     - Judges
+   * - ``constraints-check``
+     - The netlist of each level with its ``func`` and ``shift`` constraints,
+       at the slow corner. ``synth.v`` is read until the final netlists exist
+       (``REPORTS_NETLIST=final`` reads ``final.v``)
+     - check_setup, a delay on every port, a stated relation between every
+       two clocks with paths between them, and no two exceptions on one path
+   * - ``lane-output-report``
+     - The top's routed database and its extracted parasitics, at the slow and
+       the fast corner, one corner a session
+     - Spread and clock insertion of each lane, window of each output pin
+   * - ``flat-timing``
+     - Both final netlists linked at the top, the parasitics of each level
+       (those of ``bp_core`` under ``u_core``), both modes, slow and fast, one
+       corner a session
+     - Setup and hold WNS and TNS, and the worst paths across the boundary of
+       ``bp_core`` in each direction
+   * - ``clock-report``
+     - The ``func`` sessions of ``flat-timing``
+     - ``core_clk`` insertion and spread at every register and SRAM clock pin
+       of both levels
+   * - ``ir-report``
+     - The placed database of each level, and the ``report.json`` of each
+       level's sign-off run
+     - Utilization, aspect, keep-out and pin sides by the floorplan check, and
+       the IR drop of both levels added per rail
+
+The routed views are the ones that the sign-off runs write, that is
+``build/signoff/NAME/layout/final.v`` and
+``build/signoff/NAME/parasitics/CORNER.spef`` for each level, and the top's
+``build/berthoudpass/final.odb``. A report whose input is missing fails and
+names the target that builds the input. The reports never build a stage of the
+flow, because a prerequisite on a database would let make rerun the flow. They
+run on every call and read what is in ``build/``. With ``REPORTS_VIEWS=placed``
+the reports read the placed databases with parasitics estimated from the
+placement. That exercises the scripts before routing, and its figures judge
+nothing. Each session uses one thread, so ``make -j2 reports`` runs two at a
+time.
+
+Definitions
+~~~~~~~~~~~
+
+Every clock is propagated, and the 5% derates of the constraints apply. Where a
+report compares two arrivals, each arrival is the mean of its early and late
+value, which cancels the derate. Limits on insertion are judged on the late
+arrival.
+
+Constraint check
+   OpenSTA's check_setup does not apply case analysis when it counts register
+   clock pins with more than one clock, so every register behind a test clock
+   mux is counted. The check keeps such a pin only when more than one clock
+   still reaches it once the mux select is held. Ports that carry a clock and
+   ports under case analysis need no delay, and the check lists them. Clocks
+   with one root (``out_clk`` and ``core_clk``) are related. Any other pair of
+   clocks with paths between them needs a clock group, or an exception from one
+   clock to the other without through points, for setup and for hold. Two
+   exceptions overlap when they apply to the same check and some path matches
+   both. Clock pairs and overlaps are searched with the exceptions held back, so
+   that one exception can't hide another.
+
+Lane spread
+   The capture registers of a bit are the end points of the paths from its
+   ``cam_dataN`` pin. For each register, data edge and corner, the offset is the
+   data delay from the pin, without the input delay of the constraints, less
+   the arrival of ``cam_pclkN`` at the register from its own pin. The spread of
+   a lane is its largest offset less its smallest over the 12 bits, both data
+   edges and both corners. The lane's clock insertion is the latest
+   ``cam_pclkN`` arrival at its capture registers, at each corner.
+
+Output window
+   Each output pin is checked against ``out_clk`` at the ``out_clk`` pin by the
+   output delays of the constraints. The data settles before the rising edge by
+   the setup slack plus 3.5 ns, and holds after it by the hold slack plus
+   2.5 ns, with the clock uncertainty taken off. The report fails if the
+   constraints no longer use these two delays. It also reads the pad library's
+   thresholds and fails unless delays are taken at 50% and transitions at 10%
+   and 90% of the supply. The transition listed is the pad's, into the 10 pF
+   load.
+
+``core_clk`` tree
+   The sinks are the edge-triggered registers that ``core_clk`` reaches with
+   ``test_mode`` low, and the clock pins of the ten SRAMs. Arrivals count from
+   the ``core_clk`` pin, so the input pad is included.
+
+IR drop
+   The drop of a rail at one level is the item ``drop/NET`` of that level's
+   ``ir`` check. The two levels share the supply, so their percentages are
+   added for every rail that both of them analyse.
+
+Faulty inputs
+~~~~~~~~~~~~~
+
+Each report must refuse a faulty input, kept in ``tests/cases``. The target
+passes only when the report fails and names the planted fault, so that a crash
+does not count as a refusal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Target
+     - Faulty input
+     - Faults named
+   * - ``constraints-check-fails``
+     - ``berthoudpass_func_faults.sdc``: lane 0 crosses into ``core_clk`` with
+       no stated relation, lane 1's crossing is both bounded and false,
+       ``spi_mosi`` has no input delay and ``out_valid`` no output delay
+     - clock relations, exception overlap, input and output delays
+   * - ``lane-output-report-fails``
+     - ``lane_output_slow.txt`` and ``lane_output_fast.txt``: bit 7 of lane 2
+       arrives 2.7 ns late at the fast corner, and ``out_valid`` holds for
+       2.19 ns at the fast corner
+     - lane 2 spread, output window at fast
+   * - ``clock-report-fails``
+     - ``clock_table_late.txt``: ``bp_core`` is clocked 0.9 ns after the top,
+       and its SRAM 3.66 ns after the pad
+     - insertion, spread
+   * - ``ir-report-fails``
+     - ``ir_bp_core.json`` and ``ir_berthoudpass.json``: VDD drops of 1.45% and
+       1.1% that add to 2.55%
+     - VDD rail
+
+Results so far
+~~~~~~~~~~~~~~
+
+The constraint check was run on the synthesized netlists. Three of the four
+constraint sets pass. The top's ``func`` set fails because ``rst_n`` and
+``spi_cs_n`` are bounded by ``set_max_delay`` alone and have no input delay,
+which check_setup reports. In a trial copy of the constraints, a virtual clock
+for each of the two pins, with an input delay of 0 and the bound and the hold
+false path set from that clock, passed every part of the check. check_setup
+counts 1,806 register clock pins of the top with two clocks, and every one of
+them has a single clock once ``test_mode`` is held low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Level and mode
+     - Result
+     - Detail
+   * - ``bp_core``, ``func``
+     - pass
+     - 1 clock, no exceptions
+   * - ``bp_core``, ``shift``
+     - pass
+     - 1 clock, no exceptions
+   * - ``berthoudpass``, ``func``
+     - fail
+     - 7 clocks, 11 ordered pairs with paths, all related. 27 exceptions, no
+       overlap. ``rst_n`` and ``spi_cs_n`` without input delay
+   * - ``berthoudpass``, ``shift``
+     - pass
+     - 1 clock, 1 exception
+
+No routed database or sign-off IR figure exists yet, so the other reports fail
+as they stand. They were run with ``REPORTS_VIEWS=placed`` on the placed
+databases of both levels, in which no clock tree is built yet. Every clock
+net is then one unbuffered net, so the figures below only show that the
+scripts measure every sink and pin. They are no estimate of the routed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Report
+     - Placed databases, estimated parasitics
+   * - ``core_clk`` tree
+     - 6,678 sinks (704 top registers, 5,964 ``bp_core`` registers, 10
+       SRAMs). Latest arrival 136.4 ns at slow and 134.0 ns at fast
+   * - Lane spread
+     - 12 capture registers a lane. Spread 3.25 to 3.32 ns, clock insertion
+       5.63 to 5.75 ns at slow and 2.46 to 2.59 ns at fast
+   * - Output window
+     - 28 pins at each corner. Transitions 1.83 and 1.91 ns at slow, 0.89 and
+       0.92 ns at fast
+   * - Flat timing
+     - Setup WNS -132.9 ns in ``func`` at slow, from the unbuffered clock nets
+   * - Floorplan
+     - The floorplan check passes at both levels (utilization 80.3% in
+       ``bp_core`` against its 81% target, 53.1% at the top)
+   * - IR drop
+     - Not run, since neither level has a sign-off IR figure
+
 Open decisions
 --------------
 

@@ -151,7 +151,9 @@ flat-timing: $(FLAT_SESSIONS)
 		set -- $$line; printf "%-6s %-6s %10s %10s %10s %10s\n" $$3 $$5 $$7 $$9 $${11} $${13}; \
 		if awk "BEGIN { exit !($$7 < 0 || $${11} < 0) }"; then failed=1; fi; \
 	done; \
-	for report in $(FLAT_SESSIONS); do sed -n '/^== worst setup paths into/,/^== worst paths across/p' $$report | head -14; done; \
+	for report in $(FLAT_SESSIONS); do \
+		echo "== $$report"; awk '/^== worst (setup|hold) paths (into|out of)/ { count = 5 } count-- > 0' $$report; \
+	done; \
 	if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL, negative slack or a session without its summary"; exit 1; fi; \
 	echo "flat-timing: setup and hold met in every mode and corner"
 
