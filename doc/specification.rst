@@ -796,8 +796,9 @@ input.
      - Judges
    * - ``constraints-check``
      - The netlist of each level with its ``func`` and ``shift`` constraints,
-       at the slow corner. ``synth.v`` is read until the final netlists exist
-       (``REPORTS_NETLIST=final`` reads ``final.v``)
+       at the slow corner. The synthesized netlists are read until
+       ``CHECK_NETLIST_bp_core`` and ``CHECK_NETLIST_berthoudpass`` name the
+       final ones
      - check_setup, a delay on every port, a stated relation between every
        two clocks with paths between them, and no two exceptions on one path
    * - ``lane-output-report``
@@ -927,6 +928,18 @@ false path set from that clock, passed every part of the check. check_setup
 counts 1,806 register clock pins of the top with two clocks, and every one of
 them has a single clock once ``test_mode`` is held low.
 
+The check was also run on the netlists written from the placed databases, in
+which the scan chains are stitched. ``bp_core`` and the top's ``shift`` set
+still pass. The top's ``func`` set fails on three counts. Besides the two
+inputs above, a chain passes from a lock-up latch in the ``spi_sclk`` domain
+into the scan input of a lane 0 capture register, so ``spi_sclk`` and
+``cam_pclk0`` have paths between them with no stated relation. The bound on
+``scan_in`` and the bound from ``core_clk`` to each camera clock also both
+claim the paths from ``scan_in[1]`` to ``scan_in[3]`` into the first scan
+input of lanes 1 to 3, and from ``scan_in[0]`` into the SPI read register,
+for setup and again for hold. These paths carry scan data only, which
+``scan_en`` holds off in ``func``, but the constraints do not say so.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 14 64
@@ -947,6 +960,11 @@ them has a single clock once ``test_mode`` is held low.
    * - ``berthoudpass``, ``shift``
      - pass
      - 1 clock, 1 exception
+   * - ``berthoudpass``, ``func``, placed netlist
+     - fail
+     - 12 ordered clock pairs with paths, ``spi_sclk`` to ``cam_pclk0``
+       without a relation. 8 pairs of exceptions on common paths. ``rst_n``
+       and ``spi_cs_n`` without input delay
 
 No routed database or sign-off IR figure exists yet, so the other reports fail
 as they stand. They were run with ``REPORTS_VIEWS=placed`` on the placed

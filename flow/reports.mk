@@ -13,8 +13,9 @@ LIBERTY_berthoudpass_slow := $(STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $
 LIBERTY_berthoudpass_fast := $(STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
 	$(BUILD)/bp_core/bp_core_fast.lib
 
-# Netlist that the constraint check reads: synth until the final netlists exist
-REPORTS_NETLIST ?= synth
+# Netlists that the constraint check reads, the synthesized ones until the final netlists exist
+CHECK_NETLIST_bp_core ?= $(BUILD)/bp_core/synth.v
+CHECK_NETLIST_berthoudpass ?= $(BUILD)/berthoudpass/synth.v
 
 # Stop with the missing file named, because a report that can't run fails
 define require
@@ -27,15 +28,16 @@ endef
 
 # Constraint set of each level and mode, against the timer's own checks
 constraints-check:
-	$(call require,$(foreach level,bp_core berthoudpass,$(BUILD)/$(level)/$(REPORTS_NETLIST).v $(LIBERTY_$(level)_slow)) \
+	$(call require,$(foreach level,bp_core berthoudpass,$(CHECK_NETLIST_$(level)) $(LIBERTY_$(level)_slow)) \
 		$(foreach level,bp_core berthoudpass,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc)),bp_core-synth berthoudpass-synth)
 	@mkdir -p $(REPORTS)/constraints
 	@failed=""; \
 	for level in bp_core berthoudpass; do \
 		for mode in func shift; do \
-			if [ $$level = bp_core ]; then liberty="$(LIBERTY_bp_core_slow)"; else liberty="$(LIBERTY_berthoudpass_slow)"; fi; \
+			if [ $$level = bp_core ]; then netlist=$(CHECK_NETLIST_bp_core); liberty="$(LIBERTY_bp_core_slow)"; \
+			else netlist=$(CHECK_NETLIST_berthoudpass); liberty="$(LIBERTY_berthoudpass_slow)"; fi; \
 			echo "== constraints-check: $$level $$mode"; \
-			DESIGN=$$level MODE=$$mode NETLIST=$(BUILD)/$$level/$(REPORTS_NETLIST).v SDC=constraints/$${level}_$$mode.sdc \
+			DESIGN=$$level MODE=$$mode NETLIST=$$netlist SDC=constraints/$${level}_$$mode.sdc \
 				LIBERTY="$$liberty" $(STA) -no_splash -exit scripts/constraints_check.tcl \
 				> $(REPORTS)/constraints/$${level}_$$mode.rpt 2>&1; status=$$?; \
 			grep -v '^  ' $(REPORTS)/constraints/$${level}_$$mode.rpt; \
@@ -50,9 +52,9 @@ constraints-check:
 # refused for each of those faults and not merely stop
 CONSTRAINT_FAULTS := "clock relations" "exception overlap" "check_setup inputs" "check_setup outputs"
 constraints-check-fails:
-	$(call require,$(BUILD)/berthoudpass/$(REPORTS_NETLIST).v $(LIBERTY_berthoudpass_slow),berthoudpass-synth)
+	$(call require,$(CHECK_NETLIST_berthoudpass) $(LIBERTY_berthoudpass_slow),berthoudpass-synth)
 	@mkdir -p $(REPORTS)/constraints
-	@DESIGN=berthoudpass MODE=func NETLIST=$(BUILD)/berthoudpass/$(REPORTS_NETLIST).v \
+	@DESIGN=berthoudpass MODE=func NETLIST=$(CHECK_NETLIST_berthoudpass) \
 		SDC=tests/cases/berthoudpass_func_faults.sdc LIBERTY="$(LIBERTY_berthoudpass_slow)" \
 		$(STA) -no_splash -exit scripts/constraints_check.tcl > $(REPORTS)/constraints/faults.rpt 2>&1; \
 	status=$$?; grep '^FAIL' $(REPORTS)/constraints/faults.rpt; \

@@ -91,7 +91,7 @@ proc ::constraints::record {command arguments where} {
 # Where an SDC command stands, as the file and the last line of its statement
 proc ::constraints::caller {} {
   if {[info exists ::sta::include_line]} {
-    return "[file tail [info script]]:[expr {$::sta::include_line + 1}]"
+    return "[file tail [info script]]:$::sta::include_line"
   }
   return [file tail [info script]]
 }
@@ -207,6 +207,8 @@ foreach launch $clocks {
       continue
     }
     incr pairs
+    set path [lindex $paths 0]
+    set example "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
     if {[::constraints::root $launch] eq [::constraints::root $capture]} {
       puts "  $launch -> $capture: synchronous, both from [::constraints::root $launch]"
       continue
@@ -215,7 +217,7 @@ foreach launch $clocks {
       set how [::constraints::stated $launch $capture $sense]
       if {$how eq ""} {
         lappend unstated "$launch -> $capture $sense"
-        puts "  $launch -> $capture $sense: asynchronous, no stated relation"
+        puts "  $launch -> $capture $sense: asynchronous, no stated relation, for example $example"
       } else {
         puts "  $launch -> $capture $sense: $how"
       }

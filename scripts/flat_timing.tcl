@@ -16,14 +16,15 @@ if {[llength [get_cells $partition]] != 1 || [get_property [get_cells $partition
   error "$partition is not linked to bp_core's netlist"
 }
 
-# Read each level's parasitics, bp_core's under its instance
-read_spef $::env(TOP_SPEF)
-read_spef -path $partition $::env(CORE_SPEF)
-
 # Time with clocks propagated through the built trees
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Read each level's parasitics, bp_core's under its instance. They follow the constraints, because a load set
+# after the parasitics is timed wrongly until they are read again.
+read_spef $::env(TOP_SPEF)
+read_spef -path $partition $::env(CORE_SPEF)
 
 # Summarize setup and hold
 proc summary {side} {
