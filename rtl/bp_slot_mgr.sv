@@ -42,7 +42,8 @@ module bp_slot_mgr (
   logic [11:0]           half_up;
 
   logic [3:0]              pick_valid;
-  logic [3:0][SLOTS-1:0]   pick_onehot;
+  // Unpacked, because Icarus takes no variable index ahead of a bit select in a packed array
+  logic [SLOTS-1:0]        pick_onehot [4];
   logic [3:0][5:0]         pick_slot;
   logic [3:0]              want;
   logic [3:0][1:0]         rank;

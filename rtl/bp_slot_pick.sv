@@ -5,7 +5,7 @@ module bp_slot_pick #(
 ) (
   input  logic [SLOTS-1:0]         free_map,
   output logic [3:0]               pick_valid,
-  output logic [3:0][SLOTS-1:0]    pick_onehot,
+  output logic [SLOTS-1:0]         pick_onehot [4],
   output logic [3:0][5:0]          pick_slot
 );
 

@@ -27,8 +27,9 @@ module bp_slot_queue #(
 
   logic [3:0][1:0]       offset;
   logic [4:0][PW-1:0]    tail_step;
-  logic [3:0][DEPTH-1:0] tail_hot;
-  logic [3:0][3:0]       lined;
+  // Unpacked, because Icarus takes no variable index ahead of a bit select in a packed array
+  logic [DEPTH-1:0]      tail_hot [4];
+  logic [3:0]            lined [4];
   logic [3:0]            lined_valid;
   logic [3:0][5:0]       lined_long_slot;
   logic [3:0][5:0]       lined_short_slot;

@@ -188,10 +188,12 @@ module bp_slot_stream (
   assign kill_all = lane_reset || rule4;
 
   // P2: kills and append of each buffer
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      partner_side[b] = p1_pairing && p1_long != b[0];
-      append[b] = p1_valid && p1_long == b[0] && !pair;
+  // Each buffer has its own process with a constant index, because Icarus takes no
+  // variable index ahead of a further select into a packed array.
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    always_comb begin
+      partner_side[b] = p1_pairing && p1_long != (b == 1);
+      append[b] = p1_valid && p1_long == (b == 1) && !pair;
       rule3[b] = append[b] && !lane_reset && live[b] == 4'd7;
       new_tail[b] = tail_ptr[b] + 4'(append[b]);
       if (kill_all) begin
@@ -224,12 +226,10 @@ module bp_slot_stream (
   assign drain_any = dead[0] || dead[1];
 
   // Read both drain entries, then choose, to keep the side select off the wide muxes
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      drain_entry_free[b] = tag_free[b][drain_ptr[b][2:0]];
-      drain_entry_orphan[b] = tag_orphan[b][drain_ptr[b][2:0]];
-      drain_entry_slot[b] = entry_slot[b][drain_ptr[b][2:0]];
-    end
+  for (genvar b = 0; b < 2; b++) begin : g_drain_entry
+    assign drain_entry_free[b] = tag_free[b][drain_ptr[b][2:0]];
+    assign drain_entry_orphan[b] = tag_orphan[b][drain_ptr[b][2:0]];
+    assign drain_entry_slot[b] = entry_slot[b][drain_ptr[b][2:0]];
   end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -245,17 +245,16 @@ module bp_slot_stream (
   end
 
   // Update buffers
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_slot <= '0;
-      entry_row <= '0;
-      tag_free <= '0;
-      tag_orphan <= '0;
-      drain_ptr <= '0;
-      head_ptr <= '0;
-      tail_ptr <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
+  for (genvar b = 0; b < 2; b++) begin : g_update
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_slot[b] <= '0;
+        entry_row[b] <= '0;
+        tag_free[b] <= '0;
+        tag_orphan[b] <= '0;
+        head_ptr[b] <= '0;
+        tail_ptr[b] <= '0;
+      end else begin
         for (int j = 0; j < 8; j++) begin
           if (kill_entry[b][j]) begin
             tag_free[b][j] <= !skip_entry[b][j];
@@ -269,9 +268,14 @@ module bp_slot_stream (
         head_ptr[b] <= new_head[b];
         tail_ptr[b] <= new_tail[b];
       end
-      if (drain_any) begin
-        drain_ptr[drain_side] <= drain_ptr[drain_side] + 4'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_ptr <= '0;
+    end else if (drain_any) begin
+      drain_ptr[drain_side] <= drain_ptr[drain_side] + 4'd1;
     end
   end
 
