@@ -5,6 +5,7 @@
 include flow/common/common.mk
 include $(sort $(wildcard flow/*/rules.mk))
 include flow/reports.mk
+include flow/verif.mk
 
 .PHONY: help model test bench ci
 
@@ -20,6 +21,7 @@ help:
 	@echo "  make model              protocol models"
 	@echo "  make test               Python tests"
 	@echo "  make bench              chip bench and mutants through signoff"
+	@echo "  make fourstate          four-state reset simulation of the RTL in Icarus"
 	@echo "  make ci                 every check that CI runs"
 
 model:
