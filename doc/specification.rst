@@ -831,7 +831,7 @@ run on every call and read what is in ``build/``. With ``REPORTS_VIEWS=placed``
 the reports read the placed databases with parasitics estimated from the
 placement. That exercises the scripts before routing, and its figures judge
 nothing. Each session uses one thread, so ``make -j2 reports`` runs two at a
-time.
+time, and a session that runs past ``REPORT_TIMEOUT`` (3,600 s) fails.
 
 Definitions
 ~~~~~~~~~~~
@@ -872,6 +872,14 @@ Output window
    thresholds and fails unless delays are taken at 50% and transitions at 10%
    and 90% of the supply. The transition listed is the pad's, into the 10 pF
    load.
+
+Flat timing
+   Both netlists are linked into one design, so ``bp_core`` is timed from its
+   own cells and wires and not from its timing view. A parasitics name that
+   matches no net is only a warning in OpenSTA, so the session counts the
+   drivers that are left without parasitics and the report fails unless there
+   are none. The wires between the chip's ports and their pads are not
+   counted.
 
 ``core_clk`` tree
    The sinks are the edge-triggered registers that ``core_clk`` reaches with

@@ -2,6 +2,8 @@
 
 REPORTS := $(BUILD)/reports
 STA ?= sta
+# Stop a session that hangs, so that it fails instead of holding the build
+REPORT_TIMEOUT ?= 3600
 STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 IO_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
@@ -38,7 +40,7 @@ constraints-check:
 			else netlist=$(CHECK_NETLIST_berthoudpass); liberty="$(LIBERTY_berthoudpass_slow)"; fi; \
 			echo "== constraints-check: $$level $$mode"; \
 			DESIGN=$$level MODE=$$mode NETLIST=$$netlist SDC=constraints/$${level}_$$mode.sdc \
-				LIBERTY="$$liberty" $(STA) -no_splash -exit scripts/constraints_check.tcl \
+				LIBERTY="$$liberty" timeout $(REPORT_TIMEOUT) $(STA) -no_splash -exit scripts/constraints_check.tcl \
 				> $(REPORTS)/constraints/$${level}_$$mode.rpt 2>&1; status=$$?; \
 			grep -v '^  ' $(REPORTS)/constraints/$${level}_$$mode.rpt; \
 			grep -q '^constraints_check: 0 failed' $(REPORTS)/constraints/$${level}_$$mode.rpt || status=1; \
@@ -56,7 +58,7 @@ constraints-check-fails:
 	@mkdir -p $(REPORTS)/constraints
 	@DESIGN=berthoudpass MODE=func NETLIST=$(CHECK_NETLIST_berthoudpass) \
 		SDC=tests/cases/berthoudpass_func_faults.sdc LIBERTY="$(LIBERTY_berthoudpass_slow)" \
-		$(STA) -no_splash -exit scripts/constraints_check.tcl > $(REPORTS)/constraints/faults.rpt 2>&1; \
+		timeout $(REPORT_TIMEOUT) $(STA) -no_splash -exit scripts/constraints_check.tcl > $(REPORTS)/constraints/faults.rpt 2>&1; \
 	status=$$?; grep '^FAIL' $(REPORTS)/constraints/faults.rpt; \
 	for fault in $(CONSTRAINT_FAULTS); do \
 		if ! grep -q "^FAIL $$fault:" $(REPORTS)/constraints/faults.rpt; then \
@@ -93,7 +95,7 @@ $(REPORTS)/placed/%.v $(REPORTS)/placed/%.spef &: FORCE
 	$(call require,$(BUILD)/$*/place.odb $(LIBERTY_$*_slow),$*-place)
 	@mkdir -p $(@D)
 	$(call timed,placed-views-$*,$(REPORTS),DB=$(BUILD)/$*/place.odb LIBERTY="$(LIBERTY_$*_slow)" NETLIST=$(REPORTS)/placed/$*.v \
-		SPEF=$(REPORTS)/placed/$*.spef $(OPENROAD) -threads 1 -exit scripts/placed_views.tcl)
+		SPEF=$(REPORTS)/placed/$*.spef timeout $(REPORT_TIMEOUT) $(OPENROAD) -threads 1 -exit scripts/placed_views.tcl)
 
 .PHONY: lane-output-report lane-output-report-fails flat-timing clock-report clock-report-fails
 
@@ -105,7 +107,7 @@ $(REPORTS)/lanes/%.txt: FORCE $(if $(filter placed,$(REPORTS_VIEWS)),$(REPORTS)/
 	@mkdir -p $(@D)
 	$(call timed,lane-output-$*,$(REPORTS),CORNER=$* DB=$(TOP_DB) PARASITICS=$(call top_parasitics,$*) \
 		SDC=constraints/berthoudpass_func.sdc LIBERTY="$(LIBERTY_berthoudpass_$*)" TABLE=$@.new \
-		$(OPENROAD) -threads 1 -exit scripts/lane_output_report.tcl)
+		timeout $(REPORT_TIMEOUT) $(OPENROAD) -threads 1 -exit scripts/lane_output_report.tcl)
 	@mv $@.new $@
 
 lane-output-report: $(REPORTS)/lanes/slow.txt $(REPORTS)/lanes/fast.txt
@@ -141,22 +143,22 @@ $(REPORTS)/flat/$(1)_$(2).rpt: FORCE $(if $(filter placed,$(REPORTS_VIEWS)),$(NE
 		TOP_NETLIST=$(NETLIST_berthoudpass) CORE_NETLIST=$(NETLIST_bp_core) \
 		TOP_SPEF=$(call spef,berthoudpass,$(2)) CORE_SPEF=$(call spef,bp_core,$(2)) \
 		SDC=constraints/berthoudpass_$(1).sdc $(if $(filter func,$(1)),CLOCK_TABLE=$(REPORTS)/flat/clock_$(2).txt) \
-		$$(STA) -no_splash -exit scripts/flat_timing.tcl)
+		timeout $(REPORT_TIMEOUT) $$(STA) -no_splash -exit scripts/flat_timing.tcl)
 	@cp $(REPORTS)/logs/flat-$(1)-$(2).log $$@
 endef
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_session,$(mode),$(corner)))))
 
 flat-timing: $(FLAT_SESSIONS)
-	@printf "%-6s %-6s %10s %10s %10s %10s\n" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"
+	@printf "%-6s %-6s %10s %10s %10s %10s %12s\n" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "bare drivers"
 	@failed=0; for report in $(FLAT_SESSIONS); do \
 		line=$$(grep '^flat_timing: mode' $$report) || { echo "FAIL $$report has no summary line"; failed=1; continue; }; \
-		set -- $$line; printf "%-6s %-6s %10s %10s %10s %10s\n" $$3 $$5 $$7 $$9 $${11} $${13}; \
-		if awk "BEGIN { exit !($$7 < 0 || $${11} < 0) }"; then failed=1; fi; \
+		set -- $$line; printf "%-6s %-6s %10s %10s %10s %10s %12s\n" $$3 $$5 $$7 $$9 $${11} $${13} $${15}; \
+		if awk "BEGIN { exit !($$7 < 0 || $${11} < 0 || $${15} != 0) }"; then failed=1; fi; \
 	done; \
 	for report in $(FLAT_SESSIONS); do \
 		echo "== $$report"; awk '/^== worst (setup|hold) paths (into|out of)/ { count = 5 } count-- > 0' $$report; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL, negative slack or a session without its summary"; exit 1; fi; \
+	if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL, negative slack, drivers without parasitics or a session without its summary"; exit 1; fi; \
 	echo "flat-timing: setup and hold met in every mode and corner"
 
 # core_clk insertion and spread from the pad at both levels, from the flat sessions in func mode
@@ -184,7 +186,7 @@ ir-report:
 	@failed=""; \
 	for level in bp_core berthoudpass; do \
 		echo "== ir-report: floorplan of $$level"; \
-		$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD)/$$level/place.odb flow/$$level/targets.json \
+		timeout $(REPORT_TIMEOUT) $(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD)/$$level/place.odb flow/$$level/targets.json \
 			> $(REPORTS)/ir/floorplan_$$level.txt 2>&1 || failed="$$failed floorplan/$$level"; \
 		grep -E '^(PASS|FAIL) (utilization|aspect|keepout|pin sides)|^FAIL|^check_floorplan' $(REPORTS)/ir/floorplan_$$level.txt; \
 	done; \

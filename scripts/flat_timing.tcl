@@ -26,6 +26,30 @@ set_propagated_clock [all_clocks]
 read_spef $::env(TOP_SPEF)
 read_spef -path $partition $::env(CORE_SPEF)
 
+# Count the drivers that the two parasitics files leave bare, since a name that fails to match is only a warning.
+# The wire between a chip port and its pad may carry none.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set section ""
+set bare {}
+set ports 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found [0-9]+ (partially )?unannotated} $line -> partially]} {
+    set section [expr {$partially eq "" ? "bare" : "partial"}]
+  } elseif {$section eq "bare" && [regexp {^ (\S+)$} $line -> driver]} {
+    set pin [get_pins -quiet $driver]
+    if {$pin eq "" || [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+      incr ports
+    } else {
+      lappend bare $driver
+    }
+  }
+}
+puts [lindex [split $annotation "\n"] 0]
+puts "parasitics: [llength $bare] drivers inside the chip without parasitics[expr {[llength $bare] ? " (first [lindex $bare 0])" : ""}],\
+  $ports drivers of the wires between ports and pads without"
+
 # Summarize setup and hold
 proc summary {side} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
@@ -115,5 +139,5 @@ if {[info exists ::env(CLOCK_TABLE)]} {
   puts "\ncore_clk arrivals of [llength $sinks] clock pins in $::env(CLOCK_TABLE), $missing without an arrival"
 }
 
-puts [format "flat_timing: mode %s corner %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" \
-  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+puts [format "flat_timing: mode %s corner %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f bare_drivers %d" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns [llength $bare]]
