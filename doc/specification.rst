@@ -851,8 +851,10 @@ Constraint check
    clocks with paths between them needs a clock group, or an exception from one
    clock to the other without through points, for setup and for hold. Two
    exceptions overlap when they apply to the same check and some path matches
-   both. Clock pairs and overlaps are searched with the exceptions held back, so
-   that one exception can't hide another.
+   both. Clock groups are left out of that search, and an exception limited to
+   rising or falling edges counts for both. Clock pairs and overlaps are
+   searched with the exceptions held back, so that one exception can't hide
+   another.
 
 Lane spread
    The capture registers of a bit are the end points of the paths from its
@@ -915,6 +917,10 @@ does not count as a refusal.
        arrives 2.7 ns late at the fast corner, and ``out_valid`` holds for
        2.19 ns at the fast corner
      - lane 2 spread, output window at fast
+   * - ``flat-timing-fails``
+     - ``flat_func_slow_faults.rpt``: a session with a hold miss of 42 ps into
+       ``bp_core`` and 315 drivers of ``bp_core`` without parasitics
+     - hold, parasitics
    * - ``clock-report-fails``
      - ``clock_table_late.txt``: ``bp_core`` is clocked 0.9 ns after the top,
        and its SRAM 3.66 ns after the pad

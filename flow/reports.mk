@@ -97,7 +97,7 @@ $(REPORTS)/placed/%.v $(REPORTS)/placed/%.spef &: FORCE
 	$(call timed,placed-views-$*,$(REPORTS),DB=$(BUILD)/$*/place.odb LIBERTY="$(LIBERTY_$*_slow)" NETLIST=$(REPORTS)/placed/$*.v \
 		SPEF=$(REPORTS)/placed/$*.spef timeout $(REPORT_TIMEOUT) $(OPENROAD) -threads 1 -exit scripts/placed_views.tcl)
 
-.PHONY: lane-output-report lane-output-report-fails flat-timing clock-report clock-report-fails
+.PHONY: lane-output-report lane-output-report-fails flat-timing flat-timing-fails clock-report clock-report-fails
 
 # Camera lane spread and output window, one corner a session because out_clk is a forwarded clock
 PAD_LIBERTY := $(IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib $(IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
@@ -149,17 +149,20 @@ endef
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_session,$(mode),$(corner)))))
 
 flat-timing: $(FLAT_SESSIONS)
-	@printf "%-6s %-6s %10s %10s %10s %10s %12s\n" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "bare drivers"
-	@failed=0; for report in $(FLAT_SESSIONS); do \
-		line=$$(grep '^flat_timing: mode' $$report) || { echo "FAIL $$report has no summary line"; failed=1; continue; }; \
-		set -- $$line; printf "%-6s %-6s %10s %10s %10s %10s %12s\n" $$3 $$5 $$7 $$9 $${11} $${13} $${15}; \
-		if awk "BEGIN { exit !($$7 < 0 || $${11} < 0 || $${15} != 0) }"; then failed=1; fi; \
+	@$(PYTHON) scripts/flat_timing_summary.py $(FLAT_SESSIONS) > $(REPORTS)/flat/summary.txt; \
+	status=$$?; cat $(REPORTS)/flat/summary.txt; exit $$status
+
+# A session with a hold miss and nets of bp_core without parasitics, which the summary must refuse
+flat-timing-fails:
+	@mkdir -p $(REPORTS)
+	@$(PYTHON) scripts/flat_timing_summary.py tests/cases/flat_func_slow_faults.rpt > $(REPORTS)/flat_faults.txt; \
+	status=$$?; grep '^FAIL' $(REPORTS)/flat_faults.txt; \
+	for fault in "hold func slow" "parasitics func slow"; do \
+		if ! grep -q "^FAIL $$fault:" $(REPORTS)/flat_faults.txt; then \
+			echo "flat_timing_summary.py missed the fault: $$fault"; exit 1; fi; \
 	done; \
-	for report in $(FLAT_SESSIONS); do \
-		echo "== $$report"; awk '/^== worst (setup|hold) paths (into|out of)/ { count = 5 } count-- > 0' $$report; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL, negative slack, drivers without parasitics or a session without its summary"; exit 1; fi; \
-	echo "flat-timing: setup and hold met in every mode and corner"
+	if [ $$status -ne 1 ]; then echo "flat_timing_summary.py did not refuse the session (status $$status)"; exit 1; fi; \
+	echo "flat_timing_summary.py refused the faulty session, as it must"
 
 # core_clk insertion and spread from the pad at both levels, from the flat sessions in func mode
 clock-report: $(REPORTS)/flat/func_slow.rpt $(REPORTS)/flat/func_fast.rpt
@@ -208,7 +211,7 @@ ir-report-fails:
 
 # Every report of the project's own, and each of its checks shown to refuse a faulty input. The flat sessions
 # serve both flat-timing and clock-report, so those two share one make call.
-reports-fails: constraints-check-fails lane-output-report-fails clock-report-fails ir-report-fails
+reports-fails: constraints-check-fails lane-output-report-fails flat-timing-fails clock-report-fails ir-report-fails
 
 reports: reports-fails
 	@failed=""; \
