@@ -827,8 +827,9 @@ The routed views are the ones that the sign-off runs write, that is
 ``build/berthoudpass/final.odb``. A report whose input is missing fails and
 names the target that builds the input. The reports never build a stage of the
 flow, because a prerequisite on a database would let make rerun the flow. They
-run on every call and read what is in ``build/``. With ``REPORTS_VIEWS=placed``
-the reports read the placed databases with parasitics estimated from the
+run on every call and read what is in ``build/``. With ``REPORTS_VIEWS=place``
+or ``REPORTS_VIEWS=cts`` the reports read the databases of that stage
+(``build/NAME/place.odb`` or ``cts.odb``) with parasitics estimated from the
 placement. That exercises the scripts before routing, and its figures judge
 nothing. Each session uses one thread, so ``make -j2 reports`` runs two at a
 time, and a session that runs past ``REPORT_TIMEOUT`` (3,600 s) fails.
@@ -981,33 +982,48 @@ for setup and again for hold. These paths carry scan data only, which
        and ``spi_cs_n`` without input delay
 
 No routed database or sign-off IR figure exists yet, so the other reports fail
-as they stand. They were run with ``REPORTS_VIEWS=placed`` on the placed
-databases of both levels, in which no clock tree is built yet. Every clock
-net is then one unbuffered net, so the figures below only show that the
-scripts measure every sink and pin. They are no estimate of the routed design.
+as they stand. They were run with ``REPORTS_VIEWS=cts`` on the databases of
+both levels after clock-tree synthesis, with parasitics estimated from the
+placement. The figures are estimates and judge nothing, but they already show
+where the limits are at risk. The constraint check gives the same result on
+these netlists as on the placed ones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 76
 
    * - Report
-     - Placed databases, estimated parasitics
+     - Databases after clock-tree synthesis, estimated parasitics
    * - ``core_clk`` tree
-     - 6,678 sinks (704 top registers, 5,964 ``bp_core`` registers, 10
-       SRAMs). Latest arrival 136.4 ns at slow and 134.0 ns at fast
-   * - Lane spread
-     - 12 capture registers a lane. Spread 3.25 to 3.32 ns, clock insertion
-       5.63 to 5.75 ns at slow and 2.46 to 2.59 ns at fast
-   * - Output window
-     - 28 pins at each corner. Transitions 1.83 and 1.91 ns at slow, 0.89 and
-       0.92 ns at fast
+     - 6,678 sinks (704 registers of the top, 5,964 of ``bp_core`` and 10
+       SRAMs). At the slow corner the top's registers are clocked 2.07 to
+       4.61 ns after the pad and those of ``bp_core`` 4.63 to 5.87 ns, so the
+       insertion is 5.87 ns and the spread 3.36 ns. At the fast corner they
+       are 3.40 ns and 2.17 ns
    * - Flat timing
-     - Setup WNS -132.9 ns in ``func`` at slow, from the unbuffered clock nets
+     - Setup met in both modes at both corners (worst +0.002 ns, ``func``
+       at slow). Hold misses by up to 1.995 ns in ``func`` at slow and
+       3.504 ns in ``shift`` at slow, on paths from the top's registers into
+       ``bp_core`` (``cfg_lane_reset``, ``lane_data``), whose clock arrives
+       about 3.3 ns later. No driver inside the chip lacks parasitics
+   * - Lane spread
+     - 1.02 to 1.24 ns, lane clock insertion 1.88 to 2.21 ns at slow and
+       0.83 to 0.97 ns at fast. Every lane passes
+   * - Output window
+     - Every pin passes at both corners. The data settles at least 4.02 ns
+       before the edge and holds at least 2.92 ns after it. Transitions are
+       1.83 ns rising and 1.91 ns falling at slow, 0.89 and 0.92 ns at fast
    * - Floorplan
-     - The floorplan check passes at both levels (utilization 80.3% in
-       ``bp_core`` against its 81% target, 53.1% at the top)
+     - The floorplan check passes at both levels on the placed databases
+       (utilization 80.3% in ``bp_core`` against its own 81% target, 53.1% at
+       the top)
    * - IR drop
      - Not run, since neither level has a sign-off IR figure
+
+The offset between the two levels' ``core_clk`` arrivals is the cause of both
+the spread and the hold misses across the boundary. The top's tree is to be
+balanced against the insertion of ``bp_core``, which these reports measure
+flat and the timing view of ``bp_core`` does not show.
 
 Open decisions
 --------------

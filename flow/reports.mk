@@ -67,44 +67,50 @@ constraints-check-fails:
 	if [ $$status -eq 0 ]; then echo "constraints_check.tcl passed a faulty constraint set"; exit 1; fi; \
 	echo "constraints_check.tcl refused the faulty constraint set, as it must"
 
-# Views of the routed design, as the sign-off run extracts them. REPORTS_VIEWS=placed reads the placed databases
-# with estimated parasitics instead, which exercises the scripts before routing and judges nothing.
+# Views of the routed design, as the sign-off run extracts them. REPORTS_VIEWS=place (or cts) reads that stage's
+# databases with parasitics estimated from the placement instead, which exercises the scripts before routing and
+# judges nothing.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 REPORTS_VIEWS ?= routed
 CORNER_NAME_slow := slow_1p08V_125C
 CORNER_NAME_fast := fast_1p32V_m40C
-ifeq ($(REPORTS_VIEWS),placed)
-TOP_DB := $(BUILD)/berthoudpass/place.odb
-NETLIST_bp_core := $(REPORTS)/placed/bp_core.v
-NETLIST_berthoudpass := $(REPORTS)/placed/berthoudpass.v
-spef = $(REPORTS)/placed/$(1).spef
-top_parasitics = placement
-else
+ifeq ($(REPORTS_VIEWS),routed)
 TOP_DB := $(BUILD)/berthoudpass/final.odb
 NETLIST_bp_core := $(SIGNOFF_OUT)/bp_core/layout/final.v
 NETLIST_berthoudpass := $(SIGNOFF_OUT)/berthoudpass/layout/final.v
 spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(CORNER_NAME_$(2)).spef
 top_parasitics = $(call spef,berthoudpass,$(1))
+ESTIMATES :=
+else
+STAGE_VIEWS := $(REPORTS)/$(REPORTS_VIEWS)
+TOP_DB := $(BUILD)/berthoudpass/$(REPORTS_VIEWS).odb
+NETLIST_bp_core := $(STAGE_VIEWS)/bp_core.v
+NETLIST_berthoudpass := $(STAGE_VIEWS)/berthoudpass.v
+spef = $(STAGE_VIEWS)/$(1).spef
+top_parasitics = placement
+ESTIMATES := $(NETLIST_bp_core) $(NETLIST_berthoudpass)
 endif
 
 # Every report reruns on each call and reads what the flow left in build/, because a prerequisite on a database
 # or view would let make rebuild the flow's stages from here.
 
-# Netlist and estimated parasitics of each placed level
-$(REPORTS)/placed/%.v $(REPORTS)/placed/%.spef &: FORCE
-	$(call require,$(BUILD)/$*/place.odb $(LIBERTY_$*_slow),$*-place)
+# Netlist and estimated parasitics of each level at the stage that REPORTS_VIEWS names
+$(STAGE_VIEWS)/%.v $(STAGE_VIEWS)/%.spef &: FORCE
+	$(call require,$(BUILD)/$*/$(REPORTS_VIEWS).odb $(LIBERTY_$*_slow),$*-$(REPORTS_VIEWS))
 	@mkdir -p $(@D)
-	$(call timed,placed-views-$*,$(REPORTS),DB=$(BUILD)/$*/place.odb LIBERTY="$(LIBERTY_$*_slow)" NETLIST=$(REPORTS)/placed/$*.v \
-		SPEF=$(REPORTS)/placed/$*.spef timeout $(REPORT_TIMEOUT) $(OPENROAD) -threads 1 -exit scripts/placed_views.tcl)
+	$(call timed,$(REPORTS_VIEWS)-views-$*,$(REPORTS),DB=$(BUILD)/$*/$(REPORTS_VIEWS).odb LIBERTY="$(LIBERTY_$*_slow)" \
+		NETLIST=$(STAGE_VIEWS)/$*.v SPEF=$(STAGE_VIEWS)/$*.spef \
+		timeout $(REPORT_TIMEOUT) $(OPENROAD) -threads 1 -exit scripts/placed_views.tcl)
 
 .PHONY: lane-output-report lane-output-report-fails flat-timing flat-timing-fails clock-report clock-report-fails
 
 # Camera lane spread and output window, one corner a session because out_clk is a forwarded clock
 PAD_LIBERTY := $(IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib $(IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 
-$(REPORTS)/lanes/%.txt: FORCE $(if $(filter placed,$(REPORTS_VIEWS)),$(REPORTS)/placed/berthoudpass.v)
+$(REPORTS)/lanes/%.txt: FORCE $(ESTIMATES)
 	$(call require,$(TOP_DB) $(filter-out placement,$(call top_parasitics,$*)) $(LIBERTY_berthoudpass_$*),berthoudpass final database and signoff run)
 	@mkdir -p $(@D)
+	@rm -f $@
 	$(call timed,lane-output-$*,$(REPORTS),CORNER=$* DB=$(TOP_DB) PARASITICS=$(call top_parasitics,$*) \
 		SDC=constraints/berthoudpass_func.sdc LIBERTY="$(LIBERTY_berthoudpass_$*)" TABLE=$@.new \
 		timeout $(REPORT_TIMEOUT) $(OPENROAD) -threads 1 -exit scripts/lane_output_report.tcl)
@@ -136,9 +142,10 @@ FLAT_INPUTS = $(NETLIST_bp_core) $(NETLIST_berthoudpass) $(call spef,bp_core,$(1
 FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/flat/$(mode)_$(corner).rpt))
 
 define flat_session
-$(REPORTS)/flat/$(1)_$(2).rpt: FORCE $(if $(filter placed,$(REPORTS_VIEWS)),$(NETLIST_bp_core) $(NETLIST_berthoudpass))
+$(REPORTS)/flat/$(1)_$(2).rpt: FORCE $(ESTIMATES)
 	$$(call require,$(call FLAT_INPUTS,$(2)),bp_core and berthoudpass signoff runs)
 	@mkdir -p $$(@D)
+	@rm -f $$@ $(REPORTS)/flat/clock_$(2).txt
 	$$(call timed,flat-$(1)-$(2),$(REPORTS),CORNER=$(2) MODE=$(1) LIBERTY="$(LIBERTY_flat_$(2))" \
 		TOP_NETLIST=$(NETLIST_berthoudpass) CORE_NETLIST=$(NETLIST_bp_core) \
 		TOP_SPEF=$(call spef,berthoudpass,$(2)) CORE_SPEF=$(call spef,bp_core,$(2)) \

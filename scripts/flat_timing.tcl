@@ -27,20 +27,24 @@ read_spef $::env(TOP_SPEF)
 read_spef -path $partition $::env(CORE_SPEF)
 
 # Count the drivers that the two parasitics files leave bare, since a name that fails to match is only a warning.
-# The wire between a chip port and its pad may carry none.
+# The wire between a chip port and its pad may carry none, and neither may the output of a clock tree's dummy load.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set section ""
 set bare {}
 set ports 0
+set unloaded 0
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found [0-9]+ (partially )?unannotated} $line -> partially]} {
     set section [expr {$partially eq "" ? "bare" : "partial"}]
   } elseif {$section eq "bare" && [regexp {^ (\S+)$} $line -> driver]} {
     set pin [get_pins -quiet $driver]
-    if {$pin eq "" || [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin eq "" || ($net ne "" && [llength [get_ports -quiet -of_objects $net]])} {
       incr ports
+    } elseif {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr unloaded
     } else {
       lappend bare $driver
     }
@@ -48,7 +52,7 @@ foreach line [split $annotation "\n"] {
 }
 puts [lindex [split $annotation "\n"] 0]
 puts "parasitics: [llength $bare] drivers inside the chip without parasitics[expr {[llength $bare] ? " (first [lindex $bare 0])" : ""}],\
-  $ports drivers of the wires between ports and pads without"
+  $ports drivers of the wires between ports and pads and $unloaded drivers without loads left out"
 
 # Summarize setup and hold
 proc summary {side} {
