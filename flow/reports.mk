@@ -227,3 +227,6 @@ reports: reports-fails
 	done; \
 	if [ -n "$$failed" ]; then echo "reports: FAIL in$$failed"; exit 1; fi; \
 	echo "reports: every report passes"
+
+# CI shows each report refusing its faulty input, which takes seconds once the top is synthesized
+CI_TARGETS += reports-fails
