@@ -145,7 +145,7 @@ define flat_session
 $(REPORTS)/flat/$(1)_$(2).rpt: FORCE $(ESTIMATES)
 	$$(call require,$(call FLAT_INPUTS,$(2)),bp_core and berthoudpass signoff runs)
 	@mkdir -p $$(@D)
-	@rm -f $$@ $(REPORTS)/flat/clock_$(2).txt
+	@rm -f $$@ $(if $(filter func,$(1)),$(REPORTS)/flat/clock_$(2).txt)
 	$$(call timed,flat-$(1)-$(2),$(REPORTS),CORNER=$(2) MODE=$(1) LIBERTY="$(LIBERTY_flat_$(2))" \
 		TOP_NETLIST=$(NETLIST_berthoudpass) CORE_NETLIST=$(NETLIST_bp_core) \
 		TOP_SPEF=$(call spef,berthoudpass,$(2)) CORE_SPEF=$(call spef,bp_core,$(2)) \
