@@ -6,8 +6,9 @@ run's own reports. Timing is setup at the slow corner (1.08 V, 125 C) with
 ideal clocks, 5% derate, 0.3 ns uncertainty and scan flip-flops in place. Hold
 with ideal clocks is listed for reference only. Overflow is the global placer's
 routability estimate for r01 and the total overflow of FastRoute's final
-congestion report, summed over Metal2 to Metal5, from r02 on. No run has
-reached detailed routing, so there is no DRC count.
+congestion report, summed over Metal2 to Metal5, from r02 on. From r05 on,
+timing is given after the clock tree where a run reached it, with propagated
+clocks and estimated wires.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +101,17 @@ reached detailed routing, so there is no DRC count.
      - not run
      - not reached
      - not reached
+   * - r05
+     - 4f78f92
+     - ``bp_core``
+     - global route, stopped at iteration 25
+     - +0.005 (clock tree, estimated wires)
+     - 0.000
+     - +0.051
+     - 32,282 (iteration 25)
+     - not run
+     - 56,707
+     - 895,120
 
 Records
 -------
@@ -108,3 +120,4 @@ Records
 - `r02 global route baseline <r02_global_route_baseline.rst>`_
 - `r03 wider center column <r03_wider_column.rst>`_
 - `r04 fences against nets across the SRAMs <r04_channel_fences.rst>`_
+- `r05 bank registers fixed in their channels <r05_bank_channels.rst>`_
