@@ -16,16 +16,20 @@ export VERILOG_FILES = $(BERTHOUDPASS_RTL)
 export SDC_FILE = $(REPOSITORY)/constraints/berthoudpass_func.sdc
 export TOP_SDC = $(SDC_FILE)
 
-# bp_core abstract, placed and timed one corner a view
+# bp_core abstract, placed and timed one corner a view. The rules pass both
+# folders, the second holding the timing views as the flow reads them.
 BP_CORE_VIEWS ?= $(REPOSITORY)/build/bp_core
-export ADDITIONAL_LEFS = $(BP_CORE_VIEWS)/bp_core.lef
-export ADDITIONAL_LIBS = $(BP_CORE_VIEWS)/bp_core_slow.lib
-export ADDITIONAL_SLOW_LIBS = $(BP_CORE_VIEWS)/bp_core_slow.lib
-export ADDITIONAL_FAST_LIBS = $(BP_CORE_VIEWS)/bp_core_fast.lib
-export ADDITIONAL_TYP_LIBS = $(BP_CORE_VIEWS)/bp_core_slow.lib
+BP_CORE_FLOW_VIEWS ?= $(REPOSITORY)/build/berthoudpass/views
+export ADDITIONAL_LEFS = $(BP_CORE_FLOW_VIEWS)/bp_core_flow.lef
+export ADDITIONAL_LIBS = $(BP_CORE_FLOW_VIEWS)/bp_core_flow_slow.lib
+export ADDITIONAL_SLOW_LIBS = $(BP_CORE_FLOW_VIEWS)/bp_core_flow_slow.lib
+export ADDITIONAL_FAST_LIBS = $(BP_CORE_FLOW_VIEWS)/bp_core_flow_fast.lib
+export ADDITIONAL_TYP_LIBS = $(BP_CORE_FLOW_VIEWS)/bp_core_flow_slow.lib
 
-# Time the flow at the slow corner, because bp_core's abstract has no typical view
+# Time the flow at the slow corner, because bp_core's abstract has no typical view.
+# Repair setup and hold at both corners from placement on.
 export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
 
 # bp_core's placed cells and SRAMs, read for the starting utilization
 export CORE_PARTITION_DB ?= $(BP_CORE_VIEWS)/place.odb
@@ -78,5 +82,12 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TOP)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+
+# Global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_TOP)/post_global_route.tcl
+
+# Finish, with plain fill cells, because decap cells break Metal1 spacing (M1.b)
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export SKIP_REPORT_METRICS = 1

@@ -1,10 +1,21 @@
 # After the clock tree
 
+# Check the out_clk inverter's leaf
+source $::env(FLOW_TOP)/clock_leaf.tcl
+place_out_clk_on_leaf
+
 # Read the constraints again with the tree built, so that timing repair sees
 # every clock propagated, the forwarded out_clk through its own pad
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
+# Repair setup and hold at both corners, output paths aside
+source $::env(FLOW_TOP)/forwarded_clock.tcl
+skip_output_paths
 repair_timing_helper
+time_output_paths
 detailed_placement
 check_placement -verbose
+
+# Connect the supply pins of clock and repair buffers
+global_connect

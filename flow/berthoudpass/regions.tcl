@@ -37,15 +37,16 @@ proc pad_span { pattern } {
   return [list $low $high]
 }
 
-# Standard cells whose names match any of the patterns
+# Standard cells whose names, read without escapes, match any of the patterns
 proc cells_matching { patterns } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] getType] ne "CORE" } {
       continue
     }
+    set name [string map {"\\" ""} [$inst getName]]
     foreach pattern $patterns {
-      if { [string match $pattern [$inst getName]] } {
+      if { [string match $pattern $name] } {
         lappend found $inst
         break
       }
@@ -168,6 +169,21 @@ foreach pad [$block getInsts] {
 }
 puts "regions: $placed port registers and the out_clk inverter fixed beside their pads"
 
+# Put each camera clock's test mux beside its clock pad, so that the lane's tree
+# starts there. Placed freely, the muxes joined the clock and reset logic in the
+# north band, up to 1.4 mm from their pads.
+foreach lane {0 1 2 3} {
+  set box [[$block findInst u_pad_cam_pclk$lane] getBBox]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  set x [expr { $lane < 2 ? $core_left + 2.0 : $core_right - 30.0 }]
+  set mux [cells_matching [list "u_clk_rst/g_cam_clk?$lane?.u_mux/*"]]
+  if { [llength $mux] != 1 } {
+    error "regions: [llength $mux] clock muxes found for lane $lane"
+  }
+  place_register [lindex $mux 0] $x $y
+}
+puts "regions: camera clock muxes fixed beside their clock pads"
+
 # Keep each lane in its strip beside its pads, SPI, clock and reset in the north band
 set channel 20
 foreach lane {0 1 2 3} {
@@ -178,7 +194,7 @@ foreach lane {0 1 2 3} {
   } else {
     set lane_box [list [expr { $partition_right + $channel }] $low $core_right $high]
   }
-  add_region lane$lane $lane_box [cells_matching [list "u_lane$lane/*"]]
+  add_region lane$lane $lane_box [cells_matching [list "u_lane$lane/*" "u_clk_rst/g_lane_reset?$lane?.u_pixel/*"]]
 }
 add_region north [list $core_left [expr { $partition_top + $channel }] \
   [expr { $core_right - $keep_out }] $core_top] [cells_matching {u_spi/* u_clk_rst/*}]

@@ -2,6 +2,8 @@
 
 BERTHOUDPASS := $(BUILD)/berthoudpass
 BERTHOUDPASS_FLOW := flow/berthoudpass
+# bp_core's views, placed database and layout, all from one folder
+BP_CORE_DIR ?= $(BUILD)/bp_core
 # The chip's RTL less bp_core's own files, which the abstract stands for
 BERTHOUDPASS_RTL ?= $(shell $(PYTHON) -c 'import json; core = json.load(open("designs/bp_core.json"))["files"]; \
 	print(" ".join(name for name in json.load(open("design.json"))["files"] if name not in core))')
@@ -9,17 +11,39 @@ BERTHOUDPASS_WORK := $(abspath $(BERTHOUDPASS))/orfs
 BERTHOUDPASS_RESULTS := $(BERTHOUDPASS_WORK)/results/ihp-sg13g2/berthoudpass/base
 BERTHOUDPASS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(BERTHOUDPASS_FLOW)/config.mk) WORK_HOME=$(BERTHOUDPASS_WORK) \
-	NUM_CORES=$(THREADS) BERTHOUDPASS_RTL="$(abspath $(BERTHOUDPASS_RTL))" $(BERTHOUDPASS_FLOW_ARGS)
+	NUM_CORES=$(THREADS) BERTHOUDPASS_RTL="$(abspath $(BERTHOUDPASS_RTL))" BP_CORE_VIEWS=$(abspath $(BP_CORE_DIR)) \
+	BP_CORE_FLOW_VIEWS=$(abspath $(BERTHOUDPASS_VIEWS)) \
+	$(BERTHOUDPASS_FLOW_ARGS)
 BERTHOUDPASS_SDC := constraints/berthoudpass_func.sdc constraints/berthoudpass_shift.sdc
-BERTHOUDPASS_ABSTRACT := $(BUILD)/bp_core/bp_core.lef $(BUILD)/bp_core/bp_core_slow.lib $(BUILD)/bp_core/bp_core_fast.lib
+BERTHOUDPASS_VIEWS := $(BERTHOUDPASS)/views
+BERTHOUDPASS_ABSTRACT := $(BERTHOUDPASS_VIEWS)/bp_core_flow.lef $(BERTHOUDPASS_VIEWS)/bp_core_flow_slow.lib \
+	$(BERTHOUDPASS_VIEWS)/bp_core_flow_fast.lib
+CELL_LIB_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
-.PHONY: berthoudpass-synth berthoudpass-floorplan berthoudpass-place berthoudpass-check berthoudpass-check-fails \
+.PHONY: berthoudpass-synth berthoudpass-floorplan berthoudpass-place berthoudpass-cts berthoudpass-grt \
+	berthoudpass-congestion berthoudpass-route berthoudpass-final berthoudpass-gds berthoudpass-pad-pairs berthoudpass-check berthoudpass-check-fails \
 	berthoudpass-scan berthoudpass-early berthoudpass-early-synth berthoudpass-ci berthoudpass-timing \
 	berthoudpass-picture berthoudpass-clean
 
 berthoudpass-synth: $(BERTHOUDPASS)/synth.odb
 berthoudpass-floorplan: $(BERTHOUDPASS)/floorplan.odb
 berthoudpass-place: $(BERTHOUDPASS)/place.odb
+berthoudpass-cts: $(BERTHOUDPASS)/cts.odb
+berthoudpass-grt: $(BERTHOUDPASS)/grt.odb
+berthoudpass-route: $(BERTHOUDPASS)/route.odb
+berthoudpass-final: $(BERTHOUDPASS)/final.odb
+
+# bp_core's timing views as the top's flow reads them, rewritten only when they change
+$(BERTHOUDPASS_VIEWS)/bp_core_flow_%.lib: $(BP_CORE_DIR)/bp_core_%.lib $(BERTHOUDPASS_FLOW)/core_view.py FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) $(BERTHOUDPASS_FLOW)/core_view.py $< $(CELL_LIB_$*) $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BERTHOUDPASS_VIEWS)/bp_core_flow.lef: $(BP_CORE_DIR)/bp_core.lef $(BERTHOUDPASS_FLOW)/core_lef.py FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) $(BERTHOUDPASS_FLOW)/core_lef.py $< $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis, with bp_core as a black box from its abstract, which bp_core's
 # own rules bring up to date first
@@ -37,7 +61,7 @@ $(BERTHOUDPASS)/synth.odb: $(BERTHOUDPASS)/stamps/synth
 # Pad ring, bp_core, keep-out, scan flip-flops, regions and power grid.
 # The core is sized from bp_core's placed database, so its content is an input.
 $(BERTHOUDPASS)/stamps/floorplan: $(BERTHOUDPASS)/stamps/synth FORCE
-	$(call content_stamp,$< $(BUILD)/bp_core/place.odb $(BERTHOUDPASS_FLOW)/config.mk $(BERTHOUDPASS_FLOW)/size.tcl \
+	$(call content_stamp,$< $(BP_CORE_DIR)/place.odb $(BERTHOUDPASS_FLOW)/config.mk $(BERTHOUDPASS_FLOW)/size.tcl \
 		$(BERTHOUDPASS_FLOW)/pad_ring.tcl $(BERTHOUDPASS_FLOW)/scan.tcl $(BERTHOUDPASS_FLOW)/macro_place.tcl \
 		$(BERTHOUDPASS_FLOW)/regions.tcl $(BERTHOUDPASS_FLOW)/pdn.tcl flow/common/tracks.tcl flow/common/fastroute.tcl)
 
@@ -66,8 +90,116 @@ $(BERTHOUDPASS)/place.odb: $(BERTHOUDPASS)/stamps/place $(BERTHOUDPASS)/floorpla
 	cp $(BERTHOUDPASS_RESULTS)/3_6_place_repair_timing.odb $(BERTHOUDPASS_RESULTS)/3_place.odb
 	cp $(BERTHOUDPASS_RESULTS)/3_6_place_repair_timing.odb $@
 
+# Clock trees, then setup and hold repair at both corners with the trees propagated
+$(BERTHOUDPASS)/stamps/cts: $(BERTHOUDPASS)/stamps/place FORCE
+	$(call content_stamp,$< $(BERTHOUDPASS_FLOW)/config.mk $(BERTHOUDPASS_FLOW)/post_cts.tcl \
+		$(BERTHOUDPASS_FLOW)/clock_leaf.tcl $(BERTHOUDPASS_FLOW)/forwarded_clock.tcl)
+
+$(BERTHOUDPASS)/cts.odb: $(BERTHOUDPASS)/stamps/cts $(BERTHOUDPASS)/place.odb
+	$(call timed,berthoudpass-cts,$(BERTHOUDPASS),$(BERTHOUDPASS_ORFS) do-cts)
+	cp $(BERTHOUDPASS_RESULTS)/4_cts.odb $@
+	$(call stage_timing,$@,cts,)
+
+# Timing of a stage's database at both corners, one corner a session
+# $(1) database, $(2) report stem, $(3) SPEF or nothing
+define stage_timing
+	$(foreach corner,slow fast,$(call timed,berthoudpass-timing-$(2)-$(corner),$(BERTHOUDPASS),CORNER=$(corner) \
+		BERTHOUDPASS_DB=$(abspath $(1)) BERTHOUDPASS_SDC=$(abspath constraints/berthoudpass_func.sdc) BERTHOUDPASS_SPEF=$(3) \
+		BERTHOUDPASS_REPORT=$(abspath $(BERTHOUDPASS))/timing_$(2)_$(corner).rpt $(BERTHOUDPASS_ORFS) run \
+		RUN_SCRIPT=$(abspath $(BERTHOUDPASS_FLOW))/stage_timing.tcl)
+	@sed -n '/^== summary/,/^== capture/p' $(BERTHOUDPASS)/timing_$(2)_$(corner).rpt
+	)
+endef
+
+# Global routing with antenna diodes at bp_core's pins, repair and antenna repair
+$(BERTHOUDPASS)/stamps/grt: $(BERTHOUDPASS)/stamps/cts FORCE
+	$(call content_stamp,$< $(BERTHOUDPASS_FLOW)/config.mk $(BERTHOUDPASS_FLOW)/pre_global_route.tcl \
+		$(BERTHOUDPASS_FLOW)/post_global_route.tcl $(BERTHOUDPASS_FLOW)/core_diodes.tcl flow/common/fastroute.tcl)
+
+$(BERTHOUDPASS)/grt.odb: $(BERTHOUDPASS)/stamps/grt $(BERTHOUDPASS)/cts.odb
+	$(call timed,berthoudpass-grt,$(BERTHOUDPASS),$(BERTHOUDPASS_ORFS) do-5_1_grt)
+	cp $(BERTHOUDPASS_RESULTS)/5_1_grt.odb $@
+	@sed -n '/GRT-0096/,/^Total/p' $(BERTHOUDPASS)/logs/berthoudpass-grt.log | tail -n 12
+	$(call stage_timing,$@,grt,)
+
+# Congestion map and layout picture of the global route, read before detailed routing
+berthoudpass-congestion: $(BERTHOUDPASS)/grt.odb
+	DB=$(abspath $<) BOXES=$(abspath $(BERTHOUDPASS))/grt_boxes.txt $(OPENROAD) -exit flow/common/picture.tcl
+	klayout -zz -r flow/common/picture.py -rd boxes=$(abspath $(BERTHOUDPASS))/grt_boxes.txt \
+		-rd picture=$(abspath $(BERTHOUDPASS))/grt.png
+	touch $(BERTHOUDPASS_WORK)/reports/ihp-sg13g2/berthoudpass/base/congestion.rpt
+	klayout -zz -r flow/common/congestion_picture.py -rd boxes=$(abspath $(BERTHOUDPASS))/grt_boxes.txt \
+		-rd report=$(BERTHOUDPASS_WORK)/reports/ihp-sg13g2/berthoudpass/base/congestion.rpt \
+		-rd picture=$(abspath $(BERTHOUDPASS))/grt_congestion.png
+
+# Detailed routing with antenna repair, then fill cells
+$(BERTHOUDPASS)/stamps/route: $(BERTHOUDPASS)/stamps/grt FORCE
+	$(call content_stamp,$< $(BERTHOUDPASS_FLOW)/config.mk)
+
+$(BERTHOUDPASS)/route.odb: $(BERTHOUDPASS)/stamps/route $(BERTHOUDPASS)/grt.odb
+	$(call timed,berthoudpass-route,$(BERTHOUDPASS),$(BERTHOUDPASS_ORFS) do-5_2_route)
+	@grep -E "DRT-0199|Number of violations|antenna" $(BERTHOUDPASS)/logs/berthoudpass-route.log | tail -n 6
+	$(call timed,berthoudpass-fill-cells,$(BERTHOUDPASS),$(BERTHOUDPASS_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(BERTHOUDPASS_RESULTS)/5_route.odb $@
+
+# Final database, netlist, DEF and extracted parasitics
+$(BERTHOUDPASS)/final.odb: $(BERTHOUDPASS)/route.odb
+	$(call timed,berthoudpass-final,$(BERTHOUDPASS),$(BERTHOUDPASS_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	cp $(BERTHOUDPASS_RESULTS)/6_final.v $(BERTHOUDPASS)/final.v
+	cp $(BERTHOUDPASS_RESULTS)/6_final.def $(BERTHOUDPASS)/final.def
+	cp $(BERTHOUDPASS_RESULTS)/6_final.spef $(BERTHOUDPASS)/final.spef
+	cp $(BERTHOUDPASS_RESULTS)/6_final.odb $@
+	$(call stage_timing,$@,final,$(abspath $(BERTHOUDPASS))/final.spef)
+
+$(BERTHOUDPASS)/final.v $(BERTHOUDPASS)/final.def: $(BERTHOUDPASS)/final.odb
+
+# Chip GDS: the routed top with the cell libraries and bp_core's own layout,
+# the kit's seal ring, Activ and GatPoly fill of its own, and the kit's metal fill
+BERTHOUDPASS_GDS := $(BERTHOUDPASS)/gds
+BERTHOUDPASS_KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+BERTHOUDPASS_KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+BERTHOUDPASS_LIBRARIES := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/gds/,sg13g2_stdcell.gds sg13g2_io.gds \
+	bondpad_70x70.gds $(SRAM).gds)
+BP_CORE_GDS = $(wildcard $(BP_CORE_DIR)/final.gds)
+
+$(BERTHOUDPASS)/final.gds: $(BERTHOUDPASS)/final.odb $(BERTHOUDPASS_FLOW)/chip_gds.py $(BERTHOUDPASS_FLOW)/chip_fill.py \
+		$(BERTHOUDPASS_FLOW)/fill_areas.tcl $(BP_CORE_GDS)
+	@mkdir -p $(BERTHOUDPASS_GDS)
+	$(BERTHOUDPASS_ORFS) do-klayout_tech do-klayout > $(BERTHOUDPASS)/logs/berthoudpass-klayout-tech.log
+	@# The kit's script draws its width along y
+	$(call timed,berthoudpass-seal-ring,$(BERTHOUDPASS),$(BERTHOUDPASS_KIT_KLAYOUT) -r $(BERTHOUDPASS_KIT_SCRIPTS)/sealring.py \
+		$$(awk '/^UNITS/ { units = $$4 } /^DIEAREA/ { print "-rd height=" $$7 / units " -rd width=" $$8 / units }' \
+		$(BERTHOUDPASS_RESULTS)/6_final.def) -rd output=$(abspath $(BERTHOUDPASS_GDS))/sealring.gds)
+	$(call timed,berthoudpass-gds-merge,$(BERTHOUDPASS),klayout -zz -r $(BERTHOUDPASS_FLOW)/chip_gds.py \
+		-rd tech=$(BERTHOUDPASS_WORK)/objects/ihp-sg13g2/berthoudpass/base/klayout.lyt \
+		-rd in_def=$(BERTHOUDPASS_RESULTS)/6_final.def -rd design=berthoudpass -rd libraries="$(BERTHOUDPASS_LIBRARIES)" \
+		-rd core="$(abspath $(BP_CORE_GDS))" -rd seal=$(BERTHOUDPASS_GDS)/sealring.gds -rd out=$(BERTHOUDPASS_GDS)/merged.gds)
+	@grep "^chip_gds" $(BERTHOUDPASS)/logs/berthoudpass-gds-merge.log
+	$(call timed,berthoudpass-fill-areas,$(BERTHOUDPASS),BERTHOUDPASS_DB=$(abspath $<) \
+		BERTHOUDPASS_AREAS=$(abspath $(BERTHOUDPASS_GDS))/fill_areas.txt $(OPENROAD) -exit $(BERTHOUDPASS_FLOW)/fill_areas.tcl)
+	$(call timed,berthoudpass-fill-activ,$(BERTHOUDPASS),klayout -zz -r $(BERTHOUDPASS_FLOW)/chip_fill.py \
+		-rd in_gds=$(BERTHOUDPASS_GDS)/merged.gds -rd areas=$(BERTHOUDPASS_GDS)/fill_areas.txt -rd design=berthoudpass \
+		-rd out=$(BERTHOUDPASS_GDS)/activ_filled.gds)
+	@grep "^chip_fill" $(BERTHOUDPASS)/logs/berthoudpass-fill-activ.log
+	$(call timed,berthoudpass-fill-metal,$(BERTHOUDPASS),$(BERTHOUDPASS_KIT_KLAYOUT) -r $(BERTHOUDPASS_KIT_SCRIPTS)/filler.py \
+		-rd no_activ -rd output_file=$(abspath $@) $(BERTHOUDPASS_GDS)/activ_filled.gds)
+	@test -s $@ || { echo "$@: not written"; exit 1; }
+
+berthoudpass-gds: $(BERTHOUDPASS)/final.gds
+
+# DRC of every supply pad abutting every pad type, which gives pad_ring.tcl its clashing pairs
+berthoudpass-pad-pairs:
+	@mkdir -p $(BERTHOUDPASS)/pad_pairs
+	$(PYTHON) $(BERTHOUDPASS_FLOW)/pad_pairs.py $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_io.gds \
+		$(BERTHOUDPASS)/pad_pairs/pad_pairs.gds $(BERTHOUDPASS)/pad_pairs/pad_pairs.txt
+	$(call timed,berthoudpass-pad-pairs-drc,$(BERTHOUDPASS),$(PYTHON) \
+		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(BERTHOUDPASS)/pad_pairs/pad_pairs.gds \
+		--topcell=pad_pairs --run_dir=$(BERTHOUDPASS)/pad_pairs/drc --mp=$(THREADS) --disable_extra_rules --no_density; true)
+	$(PYTHON) $(BERTHOUDPASS_FLOW)/pad_pairs_report.py $(BERTHOUDPASS)/pad_pairs/drc/pad_pairs_pad_pairs_full.lyrdb \
+		$(BERTHOUDPASS)/pad_pairs/pad_pairs.txt
+
 # Typical view of bp_core for sign-off, which bp_core's abstract leaves out
-$(BERTHOUDPASS)/views/bp_core_typ.lib: $(BUILD)/bp_core/place.odb flow/common/abstract.tcl \
+$(BERTHOUDPASS)/views/bp_core_typ.lib: $(BP_CORE_DIR)/place.odb flow/common/abstract.tcl \
 		$(BUILD)/views/$(SRAM)_typ_1p20V_25C.lib
 	@mkdir -p $(@D)
 	$(call timed,berthoudpass-core-typical,$(BERTHOUDPASS),CORNER=typ DB=$(abspath $<) OUT=$(abspath $(@D)) \

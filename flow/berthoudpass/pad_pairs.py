@@ -1,0 +1,36 @@
+# Abutting pad pairs for DRC
+# Run as: python3 pad_pairs.py IO_GDS OUT_GDS OUT_LIST
+import sys
+
+import klayout.db as db
+
+SUPPLIES = ["sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"]
+SIGNALS = ["sg13g2_IOPadIn", "sg13g2_IOPadOut30mA"]
+SLOT = 80000
+ROW = 400000
+
+if len(sys.argv) != 4:
+    sys.exit("usage: pad_pairs.py IO_GDS OUT_GDS OUT_LIST")
+library = db.Layout()
+library.read(sys.argv[1])
+layout = db.Layout()
+layout.dbu = library.dbu
+top = layout.create_cell("pad_pairs")
+
+# Copy each pad type once
+cells = {}
+for name in SUPPLIES + SIGNALS:
+    cell = layout.create_cell(name)
+    cell.copy_tree(library.cell(name))
+    cells[name] = cell.cell_index()
+
+# Put every supply pad beside every pad type, both ways round, one pair a row
+pairs = [(left, right) for left in SUPPLIES + SIGNALS for right in SUPPLIES + SIGNALS
+         if left in SUPPLIES or right in SUPPLIES]
+with open(sys.argv[3], "w") as listing:
+    for row, (left, right) in enumerate(pairs):
+        top.insert(db.CellInstArray(cells[left], db.Trans(0, row * ROW)))
+        top.insert(db.CellInstArray(cells[right], db.Trans(SLOT, row * ROW)))
+        listing.write(f"{row} {left} {right}\n")
+layout.write(sys.argv[2])
+print(f"pad_pairs: {len(pairs)} pairs written to {sys.argv[2]}")
