@@ -77,23 +77,27 @@ set_input_delay -clock core_clk -max 2.0 $scan_inputs
 set_input_delay -clock core_clk -min 0.0 $scan_inputs
 set_output_delay -clock core_clk -max 2.0 [get_ports scan_out*]
 set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]
-# Each chain starts in a pixel or SPI domain, and scan_in is ignored outside
-# scan test, so bound it to one core period and skip hold.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
+# A chain that starts in a pixel or SPI domain takes scan_in through the
+# core_clk bounds of the crossings below.
 # Outside scan test scan_out carries no defined value, so it is timed in the
 # shift mode alone.
 set_false_path -to [get_ports scan_out*]
 
 # Asynchronous inputs
 # rst_n is asserted asynchronously and released through a synchronizer in each
-# domain, so bound its wire delay and skip hold.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-# spi_cs_n resets the SPI frame logic and falls at least 40 ns before the first
-# spi_sclk edge, so bound it well inside that and skip hold.
-set_max_delay 30.0 -ignore_clock_latency -from [get_ports spi_cs_n]
-set_false_path -hold -from [get_ports spi_cs_n]
+# domain, and spi_cs_n resets the SPI frame logic. Both are given against a
+# virtual clock of their own, so that every port has a delay and no clock of
+# the chip launches them.
+create_clock -name async_in -period 10.0
+set_input_delay -clock async_in 0.0 [get_ports {rst_n spi_cs_n}]
+# rst_n reaches only the synchronizers of the core and pixel domains, so bound
+# its wire delay to one core period.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks async_in] -to [get_clocks {core_clk cam_pclk*}]
+# spi_cs_n reaches only the SPI frame logic and falls at least 40 ns before
+# the first spi_sclk edge, so bound it well inside that.
+set_max_delay 30.0 -ignore_clock_latency -from [get_clocks async_in] -to [get_clocks spi_sclk]
+# Neither input has a launching edge, so their hold is not timed.
+set_false_path -hold -from [get_clocks async_in]
 
 # Camera lane crossings
 foreach lane {0 1 2 3} {
@@ -115,3 +119,10 @@ set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 # edges later, so bound it to one core period, no hold.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+
+# Scan chain crossings
+# Outside scan test the only path from the SPI domain into lane 0 is the scan
+# chain through its lock-up latch, which shifts only when both are core_clk,
+# so bound it to one core period, no hold.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks cam_pclk0]
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks cam_pclk0]
