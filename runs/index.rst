@@ -8,7 +8,9 @@ with ideal clocks is listed for reference only. Overflow is the global placer's
 routability estimate for r01 and the total overflow of FastRoute's final
 congestion report, summed over Metal2 to Metal5, from r02 on. From r05 on,
 timing is given after the clock tree where a run reached it, with propagated
-clocks and estimated wires.
+clocks and estimated wires. A run that reached the final database gives its
+timing with extracted parasitics, each corner in a session of its own, and
+the DRC count of the detailed router.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +114,17 @@ clocks and estimated wires.
      - not run
      - 56,707
      - 895,120
+   * - r06
+     - 5de97da
+     - ``berthoudpass``
+     - GDS, ``bp_core`` layout missing
+     - +0.377 (final, extracted)
+     - 0.000
+     - +0.098 slow, +0.018 fast
+     - 0
+     - 0 (router)
+     - 13,451
+     - 295,448
 
 Records
 -------
@@ -121,3 +134,4 @@ Records
 - `r03 wider center column <r03_wider_column.rst>`_
 - `r04 fences against nets across the SRAMs <r04_channel_fences.rst>`_
 - `r05 bank registers fixed in their channels <r05_bank_channels.rst>`_
+- `r06 top routed to GDS <r06_top_routed.rst>`_
