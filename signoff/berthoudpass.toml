@@ -2,9 +2,14 @@
 include = "signoff/berthoudpass.limits.toml"
 design = "design.json"
 
+# bp_core's folder, as the top's flow took it (make BP_CORE_DIR=...)
+[vars]
+bp_core_dir = "build/bp_core"
+
 [files]
 synth = "build/berthoudpass/synth.v"
 odb = "build/berthoudpass/final.odb"
+def = "build/berthoudpass/final.def"
 gds = "build/berthoudpass/final.gds"
 
 [[mode]]
@@ -31,11 +36,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# bp_core's views as the top's flow read them: obstructions clipped to the
+# outline, and core_clk loaded as a clock buffer while a view has no tree
 [[macro]]
 name = "bp_core"
-lef = "build/bp_core/bp_core.lef"
-gds = "build/bp_core/final.gds"
-lib = { slow = "build/bp_core/bp_core_slow.lib", fast = "build/bp_core/bp_core_fast.lib", typical = "build/berthoudpass/views/bp_core_typ.lib" }
+lef = "build/berthoudpass/views/bp_core_flow.lef"
+gds = "$bp_core_dir/final.gds"
+lib = { slow = "build/berthoudpass/views/bp_core_flow_slow.lib", fast = "build/berthoudpass/views/bp_core_flow_fast.lib", typical = "build/berthoudpass/views/bp_core_flow_typ.lib" }
 
 # scan flip-flops of the top are swapped in after the floorplan
 [[inserted]]

@@ -29,14 +29,44 @@ proc pad_bus { name first last } {
   return $names
 }
 
+# Pairs of abutting pads that break the kit's rules, the first pad's own right
+# edge against the second's left edge. IOVdd's edge contacts break Cnt.b, and
+# the TopVia2 arrays of two core or I/O supply pads break TV2.b. A DRC of every
+# supply pad beside every pad and filler type (make berthoudpass-pad-pairs)
+# found these, and found no others.
+set ::clashing_pads {
+  {sg13g2_IOPadIOVdd sg13g2_IOPadVdd} {sg13g2_IOPadIOVdd sg13g2_IOPadVss}
+  {sg13g2_IOPadIOVdd sg13g2_IOPadIOVdd} {sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
+  {sg13g2_IOPadIOVdd sg13g2_IOPadIn} {sg13g2_IOPadVdd sg13g2_IOPadVdd}
+  {sg13g2_IOPadVdd sg13g2_IOPadIOVdd}
+}
+
+# Masters of the named pads
+proc pad_masters { names } {
+  return [lmap name $names { [[[ord::get_db_block] findInst $name] getMaster] getName }]
+}
+
+# Slots that the named pads take in order, with a free slot between every clashing pair
+proc pad_slots_needed { names } {
+  set masters [pad_masters $names]
+  set slots [llength $names]
+  foreach first [lrange $masters 0 end-1] second [lrange $masters 1 end] {
+    if { [lsearch -exact $::clashing_pads [list $first $second]] >= 0 } {
+      incr slots
+    }
+  }
+  return $slots
+}
+
 # Place pads in consecutive 80 um slots from a first slot along a row.
-# Slots count from the corner cell, so every pad sits on the slot grid and a
-# supply pad abuts its neighbours unless a spare slot is left beside it. The
-# kit's supply pads can break spacing rules where they abut another pad, so the
-# pad ring's DRC must judge those places.
+# Slots count from the corner cell, so every pad sits on the slot grid. Every
+# pad row runs along the pads' own x axis, so a pad follows its predecessor's
+# right edge, and a clashing pair gets a free slot between, which an I/O filler
+# closes.
 proc place_pad_slots { row first names } {
   set block [ord::get_db_block]
   set slot $first
+  set previous ""
   foreach name $names {
     set inst [$block findInst $name]
     if { $inst eq "NULL" } {
@@ -46,10 +76,15 @@ proc place_pad_slots { row first names } {
     if { ![string match sg13g2_IOPad* $master] } {
       error "pad_ring: $name is a $master, not a pad"
     }
+    if { [lsearch -exact $::clashing_pads [list $previous $master]] >= 0 } {
+      puts "pad_ring: free slot $slot of $row between $previous and $name"
+      incr slot
+    }
     if { $slot < 0 || $slot >= $::slot_count($row) } {
       error "pad_ring: $name in slot $slot, outside the $::slot_count($row) slots of $row"
     }
     place_pad -row $row -location [expr { $::row_start + $slot * $::env(IO_WIDTH) }] $name
+    set previous $master
     incr slot
   }
   puts [format "pad_ring: %s holds %d pads in slots %d to %d of %d" $row [llength $names] $first \
@@ -75,13 +110,13 @@ set core_right [expr { [$core xMax] / double($dbu) }]
 set keep_out $::env(KEEP_OUT_SIZE)
 
 # West side, bottom to top: camera 0, then camera 1, clocks central to their data.
-# Spare slots separate the outer supply pairs from the camera pads.
-set west_spare [expr { $::slot_count(IO_WEST) - 32 }]
+# A spare slot left over separates the lower supply pair from the camera pads.
 set west_low [concat u_pad_vss_w0 u_pad_vdd_w0]
 set west_middle [concat [pad_bus cam_data0 0 5] u_pad_cam_pclk0 [pad_bus cam_data0 6 11] \
   u_pad_iovss_w0 u_pad_iovdd_w0 \
   [pad_bus cam_data1 0 5] u_pad_cam_pclk1 [pad_bus cam_data1 6 11]]
 set west_high [concat u_pad_vdd_w1 u_pad_vss_w1]
+set west_spare [expr { $::slot_count(IO_WEST) - 4 - [pad_slots_needed $west_middle] }]
 place_pad_slots IO_WEST 0 $west_low
 place_pad_slots IO_WEST [expr { 2 + min($west_spare, 1) }] $west_middle
 place_pad_slots IO_WEST [expr { $::slot_count(IO_WEST) - 2 }] $west_high
@@ -94,13 +129,13 @@ if { $::row_start + $east_end * $::env(IO_WIDTH) > $core_top - $keep_out } {
   error "pad_ring: camera pads on the east side reach the keep-out"
 }
 set east_supplies {u_pad_vss_e0 u_pad_vdd_e0 u_pad_iovss_e0 u_pad_iovdd_e0 u_pad_vdd_e1 u_pad_vss_e1}
-place_pad_slots IO_EAST [expr { $::slot_count(IO_EAST) - [llength $east_supplies] }] $east_supplies
+place_pad_slots IO_EAST [expr { $::slot_count(IO_EAST) - [pad_slots_needed $east_supplies] }] $east_supplies
 
 # South side, left to right: output bus with out_clk in the middle
 set south [concat u_pad_iovss_s0 u_pad_iovdd_s0 [pad_bus out_data 0 11] \
   u_pad_out_valid u_pad_out_row_start u_pad_out_clk u_pad_out_cam_0 u_pad_out_cam_1 \
   [pad_bus out_data 12 23] u_pad_iovdd_s1 u_pad_iovss_s1]
-place_pad_slots IO_SOUTH [expr { ($::slot_count(IO_SOUTH) - [llength $south]) / 2 }] $south
+place_pad_slots IO_SOUTH [expr { ($::slot_count(IO_SOUTH) - [pad_slots_needed $south]) / 2 }] $south
 
 # North side, left to right: test, SPI, core_clk at the centre, rst_n, supplies by the keep-out
 set north [concat u_pad_vss_n0 u_pad_vdd_n0 u_pad_test_mode u_pad_scan_en \

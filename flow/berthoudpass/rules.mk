@@ -20,6 +20,7 @@ BERTHOUDPASS_ABSTRACT := $(BERTHOUDPASS_VIEWS)/bp_core_flow.lef $(BERTHOUDPASS_V
 	$(BERTHOUDPASS_VIEWS)/bp_core_flow_fast.lib
 CELL_LIB_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_typ := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: berthoudpass-synth berthoudpass-floorplan berthoudpass-place berthoudpass-cts berthoudpass-grt \
 	berthoudpass-congestion berthoudpass-route berthoudpass-final berthoudpass-gds berthoudpass-pad-pairs berthoudpass-check berthoudpass-check-fails \
@@ -44,6 +45,9 @@ $(BERTHOUDPASS_VIEWS)/bp_core_flow.lef: $(BP_CORE_DIR)/bp_core.lef $(BERTHOUDPAS
 	@mkdir -p $(@D)
 	$(PYTHON) $(BERTHOUDPASS_FLOW)/core_lef.py $< $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BERTHOUDPASS_VIEWS)/bp_core_flow_typ.lib: $(BERTHOUDPASS_VIEWS)/bp_core_typ.lib $(BERTHOUDPASS_FLOW)/core_view.py
+	$(PYTHON) $(BERTHOUDPASS_FLOW)/core_view.py $< $(CELL_LIB_typ) $@
 
 # Synthesis, with bp_core as a black box from its abstract, which bp_core's
 # own rules bring up to date first
@@ -189,13 +193,14 @@ berthoudpass-gds: $(BERTHOUDPASS)/final.gds
 
 # DRC of every supply pad abutting every pad type, which gives pad_ring.tcl its clashing pairs
 berthoudpass-pad-pairs:
+	@rm -rf $(BERTHOUDPASS)/pad_pairs
 	@mkdir -p $(BERTHOUDPASS)/pad_pairs
 	$(PYTHON) $(BERTHOUDPASS_FLOW)/pad_pairs.py $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_io.gds \
 		$(BERTHOUDPASS)/pad_pairs/pad_pairs.gds $(BERTHOUDPASS)/pad_pairs/pad_pairs.txt
 	$(call timed,berthoudpass-pad-pairs-drc,$(BERTHOUDPASS),$(PYTHON) \
 		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(BERTHOUDPASS)/pad_pairs/pad_pairs.gds \
 		--topcell=pad_pairs --run_dir=$(BERTHOUDPASS)/pad_pairs/drc --mp=$(THREADS) --disable_extra_rules --no_density; true)
-	$(PYTHON) $(BERTHOUDPASS_FLOW)/pad_pairs_report.py $(BERTHOUDPASS)/pad_pairs/drc/pad_pairs_pad_pairs_full.lyrdb \
+	$(PYTHON) $(BERTHOUDPASS_FLOW)/pad_pairs_report.py $$(ls $(BERTHOUDPASS)/pad_pairs/drc/pad_pairs_pad_pairs_*.lyrdb) \
 		$(BERTHOUDPASS)/pad_pairs/pad_pairs.txt
 
 # Typical view of bp_core for sign-off, which bp_core's abstract leaves out
@@ -215,11 +220,13 @@ berthoudpass-check-fails: $(BERTHOUDPASS)/place.odb
 	else echo "check_floorplan.py refused the wrong targets file, as it must"; fi
 
 # Early sign-off on the placed database, or on the netlist alone
-berthoudpass-early: $(BERTHOUDPASS)/place.odb $(BERTHOUDPASS)/views/bp_core_typ.lib
-	$(SIGNOFF) run signoff/berthoudpass.toml --early $(BERTHOUDPASS)/place.odb --out $(BUILD)/signoff/berthoudpass.early
+berthoudpass-early: $(BERTHOUDPASS)/place.odb $(BERTHOUDPASS_VIEWS)/bp_core_flow_typ.lib
+	$(SIGNOFF) run signoff/berthoudpass.toml -D bp_core_dir=$(BP_CORE_DIR) --early $(BERTHOUDPASS)/place.odb \
+		--out $(BUILD)/signoff/berthoudpass.early
 
-berthoudpass-early-synth: $(BERTHOUDPASS)/synth.odb $(BERTHOUDPASS)/views/bp_core_typ.lib
-	$(SIGNOFF) run signoff/berthoudpass.toml --early $(BERTHOUDPASS)/synth.v --out $(BUILD)/signoff/berthoudpass.early
+berthoudpass-early-synth: $(BERTHOUDPASS)/synth.odb $(BERTHOUDPASS_VIEWS)/bp_core_flow_typ.lib
+	$(SIGNOFF) run signoff/berthoudpass.toml -D bp_core_dir=$(BP_CORE_DIR) --early $(BERTHOUDPASS)/synth.v \
+		--out $(BUILD)/signoff/berthoudpass.early
 
 # Scan chains walked from bp_core back to the scan_in pads
 berthoudpass-scan: $(BERTHOUDPASS)/place.odb

@@ -35,6 +35,26 @@ foreach { check delay } { setup max hold min } {
     [sta::time_sta_ui [sta::worst_slack_cmd $delay]] [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]] $failing]
 }
 
+# Count standard cells, fill cells aside
+set cells 0
+set area 0.0
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { ![string match CORE* [$master getType]] } {
+    continue
+  }
+  if { [string match sg13g2_fill_* [$master getName]] } {
+    continue
+  }
+  incr cells
+  set area [expr { $area + [$master getWidth] * [$master getHeight] / 1e6 }]
+  if { [$master getName] eq "sg13g2_antennanp" } {
+    incr diodes
+  }
+}
+puts $report [format "standard cells %d (%d antenna diodes), %.0f um2" $cells $diodes $area]
+
 # Give each clock's arrival at its register clock pins
 proc arrival_spread { pins } {
   set values [lmap pin $pins { get_property $pin arrival_max_rise }]

@@ -33,9 +33,16 @@ The pad row starts 140 um in from the die edge, and the 70 um bond pads sit outs
 | South | 29 | 4 | 33 | 1 |
 | West | 26 | 6 | 32 | 2 |
 
-On the east side the camera pads take slots 0 to 25 and end at 2400 um, below the keep-out at 2646.68 um. The six supply pads take slots 28 to 33, beside the keep-out. On the west side a spare slot separates each outer supply pair from the camera pads. `core_clk` takes north slot 18 (1760 um), the first free slot at or past the die's center.
+Some of the kit's supply pads break its rules where they abut another pad. A DRC of every supply pad beside every pad and filler type (`make berthoudpass-pad-pairs`) finds seven such pairs, given here as left pad then right pad in the pads' own orientation. Every row runs along the pads' own x axis, so `pad_ring.tcl` leaves a free slot between any two pads that would form one of these pairs, and an I/O filler closes it. Fillers beside any pad pass.
 
-Note that supply pads abut their neighbours where no spare slot is left, for example both ends of the south row. The kit's supply pads can break spacing rules there, and no DRC has been run on the pad ring yet.
+| Left pad | Right pad | Rules broken |
+|---|---|---|
+| IOVdd | Vdd, IOVdd | Cnt.b, TV2.b |
+| IOVdd | Vss, IOVss, In | Cnt.b |
+| Vdd | IOVdd | TV2.b |
+| Vdd | Vdd | Cnt.b, TV2.b |
+
+In the die of run r07 (3367 x 3368 um, 34 slots a side) this costs one slot on each side. On the east side the camera pads take slots 0 to 25 and end at 2400 um, below the keep-out, and the six supply pads take slots 27 to 33 with slot 31 free between IOVdd and the upper Vdd. The south row is full, with slot 32 free between the second IOVdd and IOVss. On the west side slot 2 separates the lower supply pair from the camera pads and slot 18 follows IOVdd. On the north side slot 14 follows IOVdd, so `core_clk` moves to slot 19 (1840 um), still the first free slot at or past the die's center.
 
 ## bp_core and the keep-out
 
