@@ -63,10 +63,10 @@ module berthoudpass_tb;
   end
 
   // Cameras on their own clocks and phases
-  bp_camera #(.LANE(0), .PHASE_NS(1.0)) u_camera0 (.pclk(cam_pclk0), .data(cam_data0));
-  bp_camera #(.LANE(1), .PHASE_NS(2.3)) u_camera1 (.pclk(cam_pclk1), .data(cam_data1));
-  bp_camera #(.LANE(2), .PHASE_NS(3.9)) u_camera2 (.pclk(cam_pclk2), .data(cam_data2));
-  bp_camera #(.LANE(3), .PHASE_NS(14.6)) u_camera3 (.pclk(cam_pclk3), .data(cam_data3));
+  bp_camera #(.LANE(0), .PHASE_NS(1.0)) u_camera0 (.core_clk(core_clk), .pclk(cam_pclk0), .data(cam_data0));
+  bp_camera #(.LANE(1), .PHASE_NS(2.3)) u_camera1 (.core_clk(core_clk), .pclk(cam_pclk1), .data(cam_data1));
+  bp_camera #(.LANE(2), .PHASE_NS(3.9)) u_camera2 (.core_clk(core_clk), .pclk(cam_pclk2), .data(cam_data2));
+  bp_camera #(.LANE(3), .PHASE_NS(14.6)) u_camera3 (.core_clk(core_clk), .pclk(cam_pclk3), .data(cam_data3));
 
   bp_spi_master u_spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 
@@ -340,6 +340,52 @@ module berthoudpass_tb;
     $display("FIGURE idle_cycles %0d", u_monitor.idle_cycles);
   endtask
 
+  // The SRAMs are neither read nor written while test_mode is high. Slots 0 to 9, one in each
+  // SRAM, first hold rows that all carry the same pixels (short rows too, because a freed slot
+  // is taken again at once). Ten long rows sent in test mode then wait in those slots, so
+  // their tuples must carry those pixels and not their own.
+  task automatic test_mode_keeps_sram();
+    bit [31:0] kept_seed;
+    kept_seed = 32'h2545_F491;
+
+    note("rst_n, then cameras 0 and 1 send five tuples each, all rows with the same pixels, through the low slots");
+    pulse_reset(200);
+    #200;
+    for (int cam = 0; cam < 2; cam++) begin
+      queue_stream(cam, 0, 5, 5, 1);
+      foreach (camera_queue[cam][entry]) camera_queue[cam][entry].seed = kept_seed;
+    end
+    wait_quiet();
+    expect_register(REG_FREE_SLOTS, 16'd40, "FREE_SLOTS before test mode");
+
+    note("test_mode high, cameras 0 and 1 send five long rows each at the core_clk rate into slots 0 to 9");
+    for (int cam = 0; cam < 4; cam++) wait_camera_idle(cam);
+    @(posedge core_clk);
+    #2.5;
+    test_mode = 1;
+    for (int cam = 0; cam < 2; cam++) begin
+      camera_core_rate[cam] = 1;
+      for (int row = 10; row < 15; row++) queue_row(cam, 1, row);
+    end
+    for (int cam = 0; cam < 2; cam++) wait_camera_idle(cam);
+    repeat (50) @(posedge core_clk);
+    for (int cam = 0; cam < 2; cam++) begin
+      if (model.waiting[cam][1].size() != 5) model.fail($sformatf("camera %0d has not five long rows waiting after test mode", cam));
+      foreach (model.waiting[cam][1][entry]) model.waiting[cam][1][entry].seed = kept_seed;
+      camera_core_rate[cam] = 0;
+    end
+    @(posedge core_clk);
+    #2.5;
+    test_mode = 0;
+    #500;
+
+    note("test_mode low, the short rows pair, and every long half must carry the pixels stored before test mode");
+    for (int cam = 0; cam < 2; cam++)
+      for (int row = 10; row < 15; row++) queue_row(cam, 0, row);
+    wait_quiet();
+    check_counters();
+  endtask
+
   // Uncontended tuples, the first with both slots in one SRAM
   task automatic run_latency();
     bit [15:0] value;
@@ -378,6 +424,8 @@ module berthoudpass_tb;
     note("write clears LATENCY_MAX");
     spi_write(REG_LATENCY_MAX, 16'h1234);
     expect_register(REG_LATENCY_MAX, 16'h0000, "LATENCY_MAX after clear");
+
+    test_mode_keeps_sram();
   endtask
 
   // The lane reset may land on either side of the commit that frees all ten rows, so 0 or 10
@@ -507,6 +555,15 @@ module berthoudpass_tb;
     queue_row(3, 0, 1000);
     queue_row(3, 1, 1500);
     queue_row(3, 0, 2047);
+    wait_quiet();
+    check_counters();
+
+    // Each stub opens a row with a good header, and the next start code closes it as bad
+    note("2,100 header-only rows on every camera take BAD_CAMn past 2,047");
+    for (int cam = 0; cam < 4; cam++) begin
+      for (int stub = 0; stub < 2100; stub++) camera_queue[cam].push_back(make_row(cam, 1, 900 + stub % 50, ROW_STUB, 6));
+      queue_stream(cam, 600, 1, 0, 1);
+    end
     wait_quiet();
     check_counters();
   endtask

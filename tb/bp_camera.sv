@@ -5,6 +5,7 @@ module bp_camera #(
   parameter int LANE = 0,
   parameter realtime PHASE_NS = 0.0
 ) (
+  input logic core_clk,
   output logic pclk,
   output logic [11:0] data
 );
@@ -38,10 +39,16 @@ module bp_camera #(
     return word;
   endfunction
 
+  // Wait for the next word, on the pixel clock or, while the lane runs on core_clk in test mode, on core_clk
+  task automatic next_word();
+    if (camera_core_rate[LANE]) @(negedge core_clk);
+    else @(negedge pclk);
+  endtask
+
   // Drive one word; the first word of a row goes out on the falling edge already waited for
   task automatic emit(logic [11:0] word);
     if (first_word) first_word = 0;
-    else @(negedge pclk);
+    else next_word();
     data = word;
     camera_word[LANE]++;
   endtask
@@ -77,6 +84,7 @@ module bp_camera #(
       ROW_SHORT: count = PIXELS - 5;
       ROW_LONG: count = PIXELS + 3;
       ROW_CUT: count = 640;
+      ROW_STUB: count = 0;
       default: count = PIXELS;
     endcase
     for (int index = 0; index < count; index++) begin
@@ -90,6 +98,14 @@ module bp_camera #(
       pixel = pixel_of(state);
       emit(pixel);
       crc = crc_word(crc, pixel);
+    end
+
+    // a header alone, closed by the next start code after some blanking
+    if (row.kind == ROW_STUB) begin
+      for (int index = 0; index < row.blank; index++) emit(blank_word());
+      model.row_end(LANE, $realtime + PCLK_NS / 2);
+      camera_busy[LANE] = 0;
+      return;
     end
 
     // a start code follows at once and closes the row
@@ -141,7 +157,7 @@ module bp_camera #(
     data = 12'h000;
     edges_after_arm = 0;
     forever begin
-      @(negedge pclk);
+      next_word();
       if (camera_queue[LANE].size() != 0 && (!camera_armed[LANE] || edges_after_arm >= 3)) begin
         row_t row;
         row = camera_queue[LANE].pop_front();

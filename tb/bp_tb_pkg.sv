@@ -27,7 +27,8 @@ package bp_tb_pkg;
     ROW_BAD_CRC,
     ROW_BAD_MARKER_HIGH,
     ROW_BAD_MARKER_LOW,
-    ROW_BAD_HEADER
+    ROW_BAD_HEADER,
+    ROW_STUB
   } row_kind_t;
 
   typedef struct {
@@ -57,6 +58,7 @@ package bp_tb_pkg;
   bit camera_busy[4] = '{default: 0};
   int camera_word[4] = '{default: 0};
   realtime camera_delay_ns[4] = '{default: 0.0};
+  bit camera_core_rate[4] = '{default: 0};
   int next_row_id = 0;
 
   // Pixel source
