@@ -21,7 +21,9 @@ help:
 	@echo "  make model              protocol models"
 	@echo "  make test               Python tests"
 	@echo "  make bench              chip bench and mutants through signoff"
+	@echo "  make coverage           line and branch coverage of the RTL over the chip bench"
 	@echo "  make fourstate          four-state reset simulation of the RTL in Icarus"
+	@echo "  make scan-sim           scan shift simulation of the placed netlists in Verilator"
 	@echo "  make ci                 every check that CI runs"
 
 model:

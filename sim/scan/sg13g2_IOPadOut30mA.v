@@ -1,0 +1,10 @@
+// Output pad, logic only
+
+module sg13g2_IOPadOut30mA (
+  input  wire c2p,
+  output wire pad
+);
+
+  assign pad = c2p;
+
+endmodule
