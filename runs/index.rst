@@ -125,6 +125,17 @@ the DRC count of the detailed router.
      - 0 (router)
      - 13,451
      - 295,448
+   * - r07
+     - 4d586ab
+     - ``berthoudpass``
+     - GDS, ``bp_core`` layout missing
+     - +0.441 (final, extracted)
+     - 0.000
+     - +0.133 slow, +0.039 fast
+     - 0
+     - 0 (router)
+     - 13,436
+     - 294,713
 
 Records
 -------
@@ -135,3 +146,4 @@ Records
 - `r04 fences against nets across the SRAMs <r04_channel_fences.rst>`_
 - `r05 bank registers fixed in their channels <r05_bank_channels.rst>`_
 - `r06 top routed to GDS <r06_top_routed.rst>`_
+- `r07 top pad ring gaps <r07_top_padgaps.rst>`_
