@@ -34,6 +34,9 @@ set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]
 set idle_inputs [get_ports {cam_pclk* cam_data* spi_sclk spi_cs_n spi_mosi}]
 set_input_delay -clock core_clk -max 20.0 $idle_inputs
 set_input_delay -clock core_clk -min 0.0 $idle_inputs
+# The tester holds these inputs steady for the whole shift, so they never
+# change near a core_clk edge and need no hold check.
+set_false_path -hold -from $idle_inputs
 
 # Functional outputs
 set idle_outputs [get_ports {out_clk out_data* out_valid out_row_start out_cam* spi_miso}]

@@ -65,7 +65,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
+# Repair to 20% inside the slew and load limits, because extraction after
+# routing gave a few nets up to 26% more load than global routing did
 export DONT_BUFFER_PORTS = 1
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -77,8 +81,12 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_TOP)/post_repair_timing.tcl
 export SCAN_CONTROLS_FREE = 1
 
 # Clock tree
+# With a tap in each region, the long clock wires are the trunks from the pad
+# to the taps. At the slow corner a buffer's own delay exceeds that of 100 um
+# of wire, so repeaters every 400 um reach the south tap 0.9 ns sooner.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 400
+export PRE_CTS_TCL = $(FLOW_TOP)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TOP)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

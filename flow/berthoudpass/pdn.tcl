@@ -1,5 +1,35 @@
 # Power grid
 
+# Split the rows that cross bp_core into their parts beside it. The row cutting
+# after macro placement left every 21st row or so whole, and their Metal1 rails
+# then ran through bp_core and shorted to its own rails.
+set block [ord::get_db_block]
+set partition [[$block findInst u_core] getBBox]
+set split 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] <= [$partition yMin] || [$box yMin] >= [$partition yMax] || \
+    [$box xMax] <= [$partition xMin] || [$box xMin] >= [$partition xMax] } {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set parts [list [list [$box xMin] [$partition xMin]] [list [$partition xMax] [$box xMax]]]
+  odb::dbRow_destroy $row
+  foreach part $parts side {west east} {
+    lassign $part low high
+    set first [expr { $low + (($low - [$box xMin]) % $site_width ? $site_width - ($low - [$box xMin]) % $site_width : 0) }]
+    set sites [expr { ($high - $first) / $site_width }]
+    if { $sites > 0 } {
+      odb::dbRow_create $block ${name}_$side $site $first [$box yMin] $orient HORIZONTAL $sites $site_width
+    }
+  }
+  incr split
+}
+puts "pdn: $split rows split around bp_core"
+
 # Connect supplies
 add_global_connection -net {VDD} -pin_pattern {^VDD$} -power
 add_global_connection -net {VDD} -pin_pattern {^VDD!$}

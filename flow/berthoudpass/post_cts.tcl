@@ -8,6 +8,19 @@ place_out_clk_on_leaf
 # every clock propagated, the forwarded out_clk through its own pad
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# Keep clock fanout within eight, then delay the early core_clk taps to the latest region
+source $::env(FLOW_TOP)/clock_taps.tcl
+split_clock_fanout
+balance_clock_taps
+
+# Buffer the test_mode net, which repair leaves alone under case analysis.
+# Its slew reached 2.7 ns at the clock muxes beside the camera pads.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
 
 # Repair setup and hold at both corners, output paths aside
 source $::env(FLOW_TOP)/forwarded_clock.tcl

@@ -96,8 +96,8 @@ $(BERTHOUDPASS)/place.odb: $(BERTHOUDPASS)/stamps/place $(BERTHOUDPASS)/floorpla
 
 # Clock trees, then setup and hold repair at both corners with the trees propagated
 $(BERTHOUDPASS)/stamps/cts: $(BERTHOUDPASS)/stamps/place FORCE
-	$(call content_stamp,$< $(BERTHOUDPASS_FLOW)/config.mk $(BERTHOUDPASS_FLOW)/post_cts.tcl \
-		$(BERTHOUDPASS_FLOW)/clock_leaf.tcl $(BERTHOUDPASS_FLOW)/forwarded_clock.tcl)
+	$(call content_stamp,$< $(BERTHOUDPASS_FLOW)/config.mk $(BERTHOUDPASS_FLOW)/pre_cts.tcl $(BERTHOUDPASS_FLOW)/post_cts.tcl \
+		$(BERTHOUDPASS_FLOW)/clock_taps.tcl $(BERTHOUDPASS_FLOW)/clock_leaf.tcl $(BERTHOUDPASS_FLOW)/forwarded_clock.tcl)
 
 $(BERTHOUDPASS)/cts.odb: $(BERTHOUDPASS)/stamps/cts $(BERTHOUDPASS)/place.odb
 	$(call timed,berthoudpass-cts,$(BERTHOUDPASS),$(BERTHOUDPASS_ORFS) do-cts)
