@@ -8,6 +8,12 @@ place_out_clk_on_leaf
 # every clock propagated, the forwarded out_clk through its own pad
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+
+# Estimate clock wires as Metal4. With the platform's clock RC the taps were
+# balanced 1.2 ns apart once extracted, since the trunk to the south tap is
+# mostly wire and the added delay cells are not. Metal4 came within 0.4 ns of
+# the extracted arrival in every region.
+set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 
 # Keep clock fanout within eight, then delay the early core_clk taps to the latest region
