@@ -136,6 +136,17 @@ the DRC count of the detailed router.
      - 0 (router)
      - 13,436
      - 294,713
+   * - r08
+     - 5ad0073
+     - ``berthoudpass``
+     - GDS, ``bp_core`` layout missing
+     - +0.458 (final, extracted)
+     - 0.000
+     - -0.052 slow, -0.046 fast
+     - 0
+     - 0 (router)
+     - 13,237
+     - 285,472
 
 Records
 -------
@@ -147,3 +158,4 @@ Records
 - `r05 bank registers fixed in their channels <r05_bank_channels.rst>`_
 - `r06 top routed to GDS <r06_top_routed.rst>`_
 - `r07 top pad ring gaps <r07_top_padgaps.rst>`_
+- `r08 top clock taps <r08_top_clocktaps.rst>`_
