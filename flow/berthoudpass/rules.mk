@@ -189,7 +189,8 @@ $(BERTHOUDPASS)/final.gds: $(BERTHOUDPASS)/final.odb $(BERTHOUDPASS_FLOW)/chip_g
 		-rd no_activ -rd output_file=$(abspath $@) $(BERTHOUDPASS_GDS)/activ_filled.gds)
 	@test -s $@ || { echo "$@: not written"; exit 1; }
 
-berthoudpass-gds: $(BERTHOUDPASS)/final.gds
+# The GDS and every view that the top's sign-off reads
+berthoudpass-gds: $(BERTHOUDPASS)/final.gds $(BERTHOUDPASS_VIEWS)/bp_core_flow_typ.lib
 
 # DRC of every supply pad abutting every pad type, which gives pad_ring.tcl its clashing pairs
 berthoudpass-pad-pairs:

@@ -19,8 +19,9 @@ if { [info exists ::env(BERTHOUDPASS_SPEF)] && $::env(BERTHOUDPASS_SPEF) ne "" }
   read_spef $::env(BERTHOUDPASS_SPEF)
   set parasitics "extracted, $::env(BERTHOUDPASS_SPEF)"
 } else {
+  set_wire_rc -clock -layer Metal4
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires as Metal4"
 }
 
 set report [open $::env(BERTHOUDPASS_REPORT) w]
