@@ -147,6 +147,17 @@ the DRC count of the detailed router.
      - 0 (router)
      - 13,237
      - 285,472
+   * - r09
+     - ac9dcea, clean clone
+     - ``berthoudpass``
+     - GDS, ``bp_core`` layout missing
+     - +0.459 (final, extracted)
+     - 0.000
+     - +0.083 slow, +0.030 fast
+     - 0
+     - 0 (router)
+     - 13,195
+     - 284,659
 
 Records
 -------
@@ -159,3 +170,4 @@ Records
 - `r06 top routed to GDS <r06_top_routed.rst>`_
 - `r07 top pad ring gaps <r07_top_padgaps.rst>`_
 - `r08 top clock taps <r08_top_clocktaps.rst>`_
+- `r09 top clean build <r09_top_cleanbuild.rst>`_
