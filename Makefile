@@ -7,7 +7,7 @@ include $(sort $(wildcard flow/*/rules.mk))
 include flow/reports.mk
 include flow/verif.mk
 
-.PHONY: help model test bench ci
+.PHONY: help model test bench ci signoff bp_core-signoff berthoudpass-signoff
 
 help:
 	@echo "Levels and stages:"
@@ -25,6 +25,7 @@ help:
 	@echo "  make fourstate          four-state reset simulation of the RTL in Icarus"
 	@echo "  make scan-sim           scan shift simulation of the placed netlists in Verilator"
 	@echo "  make ci                 every check that CI runs"
+	@echo "  make signoff            both levels to GDS, their full sign-off runs and the project's own reports"
 
 model:
 	$(MAKE) -C model model
@@ -40,3 +41,16 @@ bench:
 # Every check that CI runs, each level adding its own to CI_TARGETS in its rules.mk
 ci:
 	bash scripts/ci.sh test bench $(CI_TARGETS)
+
+# Full sign-off of each level, the top on bp_core's routed views
+bp_core-signoff: $(BUILD)/bp_core/final.odb $(BUILD)/bp_core/final.gds
+	$(SIGNOFF) run signoff/bp_core.toml
+
+berthoudpass-signoff: bp_core-views
+	$(MAKE) --no-print-directory berthoudpass-gds BP_CORE_DIR=$(BUILD)/bp_core/final
+	$(SIGNOFF) run signoff/berthoudpass.toml -D bp_core_dir=$(BUILD)/bp_core/final
+
+# Both levels from a clean checkout to GDS, their sign-off runs, and the project's own simulations and reports.
+# Every step runs even when an earlier one fails, and the count comes last.
+signoff:
+	bash scripts/ci.sh bp_core-signoff berthoudpass-signoff reports fourstate scan-sim

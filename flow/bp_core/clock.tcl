@@ -3,10 +3,21 @@
 # Read the constraints again now that the tree is built, so that port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(BP_CORE_SDC)
+
+# Split the nets that leave a channel at its mouth, then legalize the new buffers
+source [file dirname [info script]]/mouths.tcl
+source [file dirname [info script]]/snap.tcl
+split_channel_nets
+detailed_placement
+global_connect
 estimate_parasitics -placement
 
-# Repair setup and hold against the new budgets, then legalize
+# Repair setup and hold against the new budgets
 repair_timing_helper
+
+# Move the hold buffers that landed over an SRAM, split what repair added, then legalize
+snap_cells_off_srams
+split_channel_nets
 detailed_placement
 check_placement -verbose
 

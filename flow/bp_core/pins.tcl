@@ -32,3 +32,8 @@ set_io_pin_constraint -region left:* -pin_names {lane0_* lane1_*}
 set_io_pin_constraint -region right:* -pin_names {lane2_* lane3_*}
 set_io_pin_constraint -region bottom:* -pin_names {pair_*}
 set_io_pin_constraint -region top:* -pin_names {core_clk rst_n test_mode scan_en scan_in* scan_out* cfg_* sts_*}
+
+# Put the clock pin at the middle of the north edge, above the center column, so that the tree's trunk
+# is no longer than half the partition's width plus its height
+set clock_x [expr {round(([$die xMin] + [$die xMax]) / 2.0 / 480.0) * 0.48}]
+place_pin -pin_name core_clk -layer Metal4 -location [list $clock_x [expr {$die_top - 0.5}]] -pin_size {0.3 1.0}

@@ -2,7 +2,8 @@
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Buffer the trunk every 200 um, since at 100 um it took 17 buffers from the pin to a register
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_BP_CORE)/clock.tcl
 
@@ -11,6 +12,10 @@ export POST_CTS_TCL = $(FLOW_BP_CORE)/clock.tcl
 # repaired setup and hold, and what is left is mended by an ECO on the routed database.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_BP_CORE)/hooks/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Carry on past the overflow that global routing leaves, so that detailed routing shows where it lands,
+# and bound detailed routing to 8 iterations and the antenna repair to the diodes placed at global route
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 8
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

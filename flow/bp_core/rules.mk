@@ -44,7 +44,7 @@ $(BP_CORE)/floorplan.odb: $(BP_CORE)/stamps/floorplan $(BP_CORE)/synth.odb
 
 # Pins, scan chains and placement
 $(BP_CORE)/stamps/place: $(BP_CORE)/stamps/floorplan FORCE
-	$(call content_stamp,$< $(BP_CORE_FLOW)/config.mk $(BP_CORE_FLOW)/pins.tcl $(BP_CORE_FLOW)/channels.tcl \
+	$(call content_stamp,$< $(BP_CORE_FLOW)/config.mk $(BP_CORE_FLOW)/pins.tcl $(BP_CORE_FLOW)/channels.tcl $(BP_CORE_FLOW)/snap.tcl \
 		$(BP_CORE_FLOW)/hooks/post_global_place.tcl \
 		$(BP_CORE_FLOW)/hooks/post_global_place_skip_io.tcl $(BP_CORE_FLOW)/hooks/pre_detail_place.tcl \
 		$(BP_CORE_FLOW)/hooks/post_detail_place.tcl flow/common/rebuffer.tcl)
@@ -118,10 +118,11 @@ bp_core-cts: $(BP_CORE)/cts.odb
 bp_core-grt: $(BP_CORE)/grt.odb
 bp_core-route: $(BP_CORE)/route.odb
 bp_core-final: $(BP_CORE)/final.odb $(BP_CORE)/final.gds
-bp_core-views: $(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(BP_CORE)/final/bp_core_fast.lib
+bp_core-views: $(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(BP_CORE)/final/bp_core_fast.lib \
+	$(BP_CORE)/final/bp_core_typ.lib
 
 $(BP_CORE)/stamps/cts: $(BP_CORE)/stamps/place FORCE
-	$(call content_stamp,$< $(BP_CORE_FLOW)/route.mk $(BP_CORE_FLOW)/clock.tcl)
+	$(call content_stamp,$< $(BP_CORE_FLOW)/route.mk $(BP_CORE_FLOW)/clock.tcl $(BP_CORE_FLOW)/mouths.tcl $(BP_CORE_FLOW)/snap.tcl)
 
 $(BP_CORE)/cts.odb: $(BP_CORE)/stamps/cts $(BP_CORE)/place.odb
 	$(call timed,bp_core-cts,$(BP_CORE),$(BP_CORE_ORFS) do-cts)
@@ -129,7 +130,7 @@ $(BP_CORE)/cts.odb: $(BP_CORE)/stamps/cts $(BP_CORE)/place.odb
 
 # Global route with the input diodes, antenna repair and repair on routed estimates
 $(BP_CORE)/stamps/grt: $(BP_CORE)/stamps/cts FORCE
-	$(call content_stamp,$< $(BP_CORE_FLOW)/hooks/pre_global_route.tcl)
+	$(call content_stamp,$< $(BP_CORE_FLOW)/hooks/pre_global_route.tcl $(BP_CORE_FLOW)/mouths.tcl)
 
 $(BP_CORE)/grt.odb: $(BP_CORE)/stamps/grt $(BP_CORE)/cts.odb
 	$(call timed,bp_core-grt,$(BP_CORE),$(BP_CORE_ORFS) do-5_1_grt)
@@ -149,12 +150,17 @@ $(BP_CORE)/final.odb $(BP_CORE)/final.gds &: $(BP_CORE)/route.odb
 	cp $(BP_CORE_RESULTS)/6_final.v $(BP_CORE)/final.v
 	cp $(BP_CORE_RESULTS)/6_final.spef $(BP_CORE)/final.spef
 
-# Routed abstract for the top, one corner a session, from the extracted wires
-$(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(BP_CORE)/final/bp_core_fast.lib &: $(BP_CORE)/final.odb flow/common/abstract.tcl
-	@mkdir -p $(BP_CORE)/final
-	$(call timed,bp_core-views-slow,$(BP_CORE),CORNER=slow DB=$(abspath $<) SPEF=$(abspath $(BP_CORE))/final.spef \
-		OUT=$(abspath $(BP_CORE))/final BP_CORE_SDC=$(abspath constraints/bp_core_func.sdc) \
-		$(OPENROAD) -threads $(THREADS) -exit flow/common/abstract.tcl)
-	$(call timed,bp_core-views-fast,$(BP_CORE),CORNER=fast DB=$(abspath $<) SPEF=$(abspath $(BP_CORE))/final.spef \
-		OUT=$(abspath $(BP_CORE))/final BP_CORE_SDC=$(abspath constraints/bp_core_func.sdc) \
-		$(OPENROAD) -threads $(THREADS) -exit flow/common/abstract.tcl)
+# Routed views for the top, one corner a session, from the extracted wires, in a folder that the top
+# reads as its BP_CORE_DIR
+BP_CORE_FINAL := $(BP_CORE)/final
+BP_CORE_VIEW_SESSION = $(call timed,bp_core-views-$(1),$(BP_CORE),CORNER=$(1) DB=$(abspath $(BP_CORE))/final.odb \
+	SPEF=$(abspath $(BP_CORE))/final.spef OUT=$(abspath $(BP_CORE_FINAL)) BP_CORE_SDC=$(abspath constraints/bp_core_func.sdc) \
+	$(OPENROAD) -threads $(THREADS) -exit flow/common/abstract.tcl)
+
+$(BP_CORE_FINAL)/bp_core.lef $(BP_CORE_FINAL)/bp_core_slow.lib $(BP_CORE_FINAL)/bp_core_fast.lib $(BP_CORE_FINAL)/bp_core_typ.lib &: \
+		$(BP_CORE)/final.odb $(BP_CORE)/final.gds flow/common/abstract.tcl
+	@mkdir -p $(BP_CORE_FINAL)
+	$(call BP_CORE_VIEW_SESSION,slow)
+	$(call BP_CORE_VIEW_SESSION,fast)
+	$(call BP_CORE_VIEW_SESSION,typ)
+	cp $(BP_CORE)/place.odb $(BP_CORE)/final.gds $(BP_CORE_FINAL)/

@@ -1,5 +1,9 @@
 # Core partition before detailed placement
 
+# Move the repair buffers that landed over an SRAM
+source [file dirname [info script]]/../snap.tcl
+snap_cells_off_srams
+
 # Repair setup before legalizing, since the stock place stage repairs only slew and load.
 # Hold waits for the clock tree.
 estimate_parasitics -placement
@@ -10,3 +14,4 @@ repair_timing -setup -skip_last_gasp -repair_tns 100 -verbose
 source [file dirname [info script]]/../../common/rebuffer.tcl
 puts "Removed [remove_rebuffer_chains] rebuffer cells"
 repair_timing -setup -skip_last_gasp -repair_tns 100 -verbose
+snap_cells_off_srams

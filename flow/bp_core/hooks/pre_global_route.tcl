@@ -1,5 +1,9 @@
 # Core partition before global routing
 
+# Split any net that still leaves a channel away from its mouth
+source [file dirname [info script]]/../mouths.tcl
+split_channel_nets
+
 # Put an antenna diode on every input pin's net beside the pin
 # The partition's abstract carries no antenna area, so the top's wire on each input would otherwise reach
 # the gate inside unprotected.
@@ -28,3 +32,9 @@ puts "Input antenna diodes: $diodes"
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Derate Metal2 and Metal3 less than the top does. Every vertical wire runs in the center column or a
+# channel, and every horizontal one of a bank runs along its channel, since over the SRAMs only Metal5 is
+# free. FastRoute's region adjustments only reduce capacity, so these are set for the whole layer.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
