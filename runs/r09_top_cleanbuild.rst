@@ -121,6 +121,32 @@ Sign-off of the layout and timing groups, run in the clone::
 Every ``func`` check of slack, clocks and electrical passes at all three
 corners.
 
+Sign-off's ``drc`` check stops at once, because the ``bp_core`` macro has no
+``final.gds``. For a first look, the kit's DRC deck was run on the chip GDS by
+hand (``run_drc.py --mp=4 --disable_extra_rules``, density included, started
+05:43). By 06:22 every table but the angle checks had finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Markers
+     - Where
+   * - density
+     - AFil.g, GFil.g, M1.j to M5.j (global), AFil.g2 35, M1Fil.h and M2Fil.h 48, M3Fil.h and M4Fil.h 29, M5Fil.h 25 (windows)
+     - the empty ``bp_core`` cell, a third of the die, and the windows over it
+   * - pad
+     - Pad.fR on Metal2 to TopMetal2, 1,431 in all
+     - the kit's bond pads against its I/O cells, which sign-off notes and does not count
+   * - offgrid
+     - metal1_pin_Offgrid, 408
+     - all inside the pad ring, as in the kit's ``sg13g2_IOPadVdd`` alone
+   * - the other 34 tables, the fill tables among them
+     - none
+     -
+
+The Cnt.b and TV2.b markers of abutting supply pads are gone.
+
 What is open
 ------------
 
