@@ -252,6 +252,7 @@ berthoudpass-picture: $(BERTHOUDPASS)/place.odb
 		-rd picture=$(abspath $(BERTHOUDPASS))/place.png
 
 berthoudpass-clean:
-	rm -rf $(BERTHOUDPASS)/orfs $(BERTHOUDPASS)/stamps $(BERTHOUDPASS)/*.odb $(BERTHOUDPASS)/synth.v
+	rm -rf $(BERTHOUDPASS)/orfs $(BERTHOUDPASS)/stamps $(BERTHOUDPASS)/*.odb $(BERTHOUDPASS)/synth.v \
+		$(BERTHOUDPASS)/final.* $(BERTHOUDPASS_GDS) $(BERTHOUDPASS_VIEWS)
 
 CI_TARGETS += berthoudpass-ci
