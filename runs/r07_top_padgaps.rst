@@ -17,7 +17,7 @@ pad and filler type, both ways round (``make berthoudpass-pad-pairs``, 80 pairs,
     pad_pairs_report: 7 of 80 pairs break a rule
 
 IOVdd's right edge breaks contact spacing against almost any pad, and two
-supply pads with TopVia2 arrays at the shared edge break TopVia2 spacing. No
+supply pads with TopVia2 arrays at the common edge break TopVia2 spacing. No
 filler breaks a rule beside any pad. The r06 ring held four of these pairs,
 one a side: IOVdd before Vdd (east), before ``spi_sclk`` (north), before IOVss
 (south) and before ``cam_data1[0]`` (west).

@@ -6,7 +6,7 @@ repairs hold to 0.1 ns (commit ac9dcea). It was built from a fresh clone of
 the repository, with ``build`` linked to an empty folder and the pinned
 ``bp_core`` views given by their absolute folder::
 
-    git clone /work/main checkout && ln -s <empty folder> checkout/build
+    git clone <repository> checkout && ln -s <empty folder> checkout/build
     make berthoudpass-gds BP_CORE_DIR=/var/cache/berthoudpass/build/bp_core_pinned
 
 The build went from synthesis to the filled GDS in 14 min 42 s on four

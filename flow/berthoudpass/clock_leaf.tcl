@@ -39,19 +39,19 @@ proc place_out_clk_on_leaf { } {
   # Keep the leaf that the tree chose when it also clocks output registers
   set input [$inverter findITerm A]
   set leaf [$input getNet]
-  set shared {}
+  set clocked {}
   foreach term [$leaf getITerms] {
     if { [lsearch -exact $registers [[$term getInst] getName]] >= 0 } {
-      lappend shared [[$term getInst] getName]
+      lappend clocked [[$term getInst] getName]
     }
   }
-  if { ![llength $shared] } {
+  if { ![llength $clocked] } {
     set leaf [[$nearest findITerm CLK] getNet]
     puts "clock_leaf: moving [$inverter getName] from [[$input getNet] getName] to [$leaf getName]"
     $input disconnect
     $input connect $leaf
     estimate_parasitics -placement
-    set shared [list [$nearest getName]]
+    set clocked [list [$nearest getName]]
   }
-  puts "clock_leaf: [$inverter getName] on leaf [$leaf getName] with [join $shared {, }]"
+  puts "clock_leaf: [$inverter getName] on leaf [$leaf getName] with [join $clocked {, }]"
 }
