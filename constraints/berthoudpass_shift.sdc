@@ -31,12 +31,16 @@ set_output_delay -clock core_clk -max 2.0 [get_ports scan_out*]
 set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]
 
 # Functional inputs, held steady by the tester while shifting
+# They are given against a virtual clock of their own, since they never
+# change near a core_clk edge during a shift.
+create_clock -name idle_in -period 40.0
 set idle_inputs [get_ports {cam_pclk* cam_data* spi_sclk spi_cs_n spi_mosi}]
-set_input_delay -clock core_clk -max 20.0 $idle_inputs
-set_input_delay -clock core_clk -min 0.0 $idle_inputs
-# The tester holds these inputs steady for the whole shift, so they never
-# change near a core_clk edge and need no hold check.
-set_false_path -hold -from $idle_inputs
+set_input_delay -clock idle_in -max 20.0 $idle_inputs
+set_input_delay -clock idle_in -min 0.0 $idle_inputs
+# Bound each path from them to one shift period, the input delay included.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks idle_in] -to [get_clocks core_clk]
+# The tester changes them only between shifts, so their hold is not timed.
+set_false_path -hold -from [get_clocks idle_in]
 
 # Functional outputs
 set idle_outputs [get_ports {out_clk out_data* out_valid out_row_start out_cam* spi_miso}]
