@@ -182,12 +182,23 @@ module bp_bank_xbar (
       end
     end
 
+`ifndef SYNTHESIS
+    // Start the check only after a reset, since a simulation may begin from random register values
+    bit reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     // Check that one lane at most wins the bank
     always_ff @(posedge clk) begin
-      if (checking) begin
+      if (checking && reset_seen) begin
         assert ((write_grant[bank] & (write_grant[bank] - 4'd1)) == 4'd0);
       end
     end
+`endif
 
     assign write_done[bank] = granted;
     assign read_done[bank] = out_read;

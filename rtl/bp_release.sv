@@ -314,13 +314,24 @@ module bp_release (
     end
   end
 
+`ifndef SYNTHESIS
+  // Start the checks only after a reset, since a simulation may begin from random register values
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && reset_seen) begin
       assert (pixel <= 3'd4);
       assert (g_stream[0].count <= 3'(PREFETCH) && g_stream[1].count <= 3'(PREFETCH));
       assert (g_stream[0].level <= g_stream[0].count && g_stream[1].level <= g_stream[1].count);
       assert (!(free_valid[0] && free_valid[1] && free_slot[0] == free_slot[1]));
     end
   end
+`endif
 
 endmodule

@@ -278,9 +278,19 @@ module bp_slot_mgr (
     end
   end
 
+`ifndef SYNTHESIS
+  // Start the checks only after a reset, since a simulation may begin from random register values
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the rules of the neighbouring units
   always_ff @(posedge core_clk) begin
-    if (checking) begin
+    if (checking && reset_seen) begin
       for (int c = 0; c < 4; c++) begin
         assert (!(req_valid[c] && (open_valid[c] || commit_valid[c])))
           else $error("request while a row is open");
@@ -299,5 +309,6 @@ module bp_slot_mgr (
         else $error("free of a free slot");
     end
   end
+`endif
 
 endmodule

@@ -147,9 +147,19 @@ module bp_slot_queue #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Start the checks only after a reset, since a simulation may begin from random register values
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check queue use
   always_ff @(posedge core_clk) begin
-    if (checking) begin
+    if (checking && reset_seen) begin
       assert (!pop || count != '0)
         else $error("tq_pop while the release queue is empty");
       assert (filled == (count != '0))
@@ -158,5 +168,6 @@ module bp_slot_queue #(
         else $error("release queue overflow");
     end
   end
+`endif
 
 endmodule

@@ -290,9 +290,19 @@ module bp_slot_stream (
     end
   end
 
+`ifndef SYNTHESIS
+  // Start the checks only after a reset, since a simulation may begin from random register values
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check buffer occupancy and the waiting count that rule 4 relies on
   always_ff @(posedge core_clk) begin
-    if (checking) begin
+    if (checking && reset_seen) begin
       assert (!p1_valid || live_total <= 5'd9)
         else $error("more than nine waiting rows at a commit");
       assert (p1_pairing == (p1_valid && !lane_reset))
@@ -305,5 +315,6 @@ module bp_slot_stream (
         else $error("append into a full long buffer");
     end
   end
+`endif
 
 endmodule

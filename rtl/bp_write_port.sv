@@ -278,11 +278,22 @@ module bp_write_port (
     end
   end
 
+`ifndef SYNTHESIS
+  // Start the checks only after a reset, since a simulation may begin from random register values
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && reset_seen) begin
       assert (count <= 3'(DEPTH));
       assert (!(req_valid && commit_valid));
     end
   end
+`endif
 
 endmodule

@@ -189,9 +189,10 @@ proc split_clock_fanout { } {
     set groups [expr { ([llength $loads] + 7) / 8 }]
     for { set group 0 } { $group < $groups } { incr group } {
       set members [lrange $loads [expr { $group * 8 }] [expr { $group * 8 + 7 }]]
+      # Name the net apart from its buffer, since a netlist cannot give a cell and a wire one name
       set name clock_split_[incr ::clock_split_count]
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       $branch setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $branch

@@ -14,7 +14,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_BP_CORE)/hooks/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # Carry on past the overflow that global routing leaves, so that detailed routing shows where it lands,
 # and bound detailed routing to 8 iterations and the antenna repair to the diodes placed at global route
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 8
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1

@@ -4,6 +4,17 @@
 source [file dirname [info script]]/../mouths.tcl
 split_channel_nets
 
+# Take the tree's non-default rules off its nets, because with the overflow that is left global routing
+# drops them a few nets at a time and starts its iterations again each time
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Non-default rules removed from $ndr_nets clock nets"
+
 # Put an antenna diode on every input pin's net beside the pin
 # The partition's abstract carries no antenna area, so the top's wire on each input would otherwise reach
 # the gate inside unprotected.
