@@ -158,6 +158,17 @@ the DRC count of the detailed router.
      - 0 (router)
      - 13,195
      - 284,659
+   * - r10
+     - 3c93471, 4ed454f
+     - ``bp_core``
+     - global route (stopped on overflow)
+     - +0.001 (clock tree, estimated wires)
+     - 0.000
+     - +0.050
+     - 31,229
+     - not run
+     - 59,462 (after the tree)
+     - 931,045
 
 Records
 -------
@@ -171,3 +182,4 @@ Records
 - `r07 top pad ring gaps <r07_top_padgaps.rst>`_
 - `r08 top clock taps <r08_top_clocktaps.rst>`_
 - `r09 top clean build <r09_top_cleanbuild.rst>`_
+- `r10 bp_core nets split at the channel mouths <r10_bp_core_mouths.rst>`_
