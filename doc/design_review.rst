@@ -235,8 +235,12 @@ of the plan but has not been produced yet.
        capacity, and the crossbar's read words run up and down the column.
      - serious
      - The center column was widened by 99.84 um to 515.20 um, which the
-       top's east strip still allows (overflow 73,279 tracks). Keeping each
-       channel for its bank's registers during placement, and a read return
-       with shorter wires, are open.
-     - Global route and congestion map of ``bp_core`` (runs r02 and r03)
+       top's east strip still allows (overflow 73,279 tracks). Each bank's
+       registers are now fixed in their channel during placement (32,282),
+       cells are kept off the SRAMs and every net that leaves a channel is
+       buffered at its mouth (31,229). The crowding at the mouths and the
+       vertical traffic of the column are open, with a read return chained
+       row by row as the proposed fix.
+     - Global route and congestion map of ``bp_core`` (runs r02, r03, r05 and
+       r10)
      - Open

@@ -781,7 +781,7 @@ specified rates.
 Results
 -------
 
-All 11 bench runs pass at ``LANE_FIFO_DEPTH`` 4. The Python reference model
+All 12 bench runs pass at ``LANE_FIFO_DEPTH`` 4. The Python reference model
 passes its tests, and both Rumur models pass.
 
 .. list-table::
@@ -835,8 +835,17 @@ Every failing endpoint of ``bp_core`` is in the slot manager. In the first
 placed run the paths ran from the free map into the grants and open rows, from
 the registered lane reset into the release queue entries, and through the
 release queue count. The last two were restructured in the RTL, and the grant
-remains. Hold is
-not reported here, and the clock trees and routing are not yet run.
+remains.
+
+Later runs took both levels further. In run r10 ``bp_core`` meets setup after
+its clock tree by 0.001 ns at the slow corner and hold by 0.050 ns at both
+corners, with estimated wires, once each bank's registers are fixed in their
+channel (run r05). Its global route still leaves 31,229 tracks of overflow, in
+the center column and at the channels' mouths, so it has not been routed in
+detail. The top was routed to GDS in run r09 on the placed views of ``bp_core``,
+and meets setup by 0.459 ns and hold by 0.030 ns with extracted wires. Those
+figures leave out the clock tree inside ``bp_core`` and are estimates at the
+boundary.
 
 Targets
 -------
@@ -859,15 +868,15 @@ every full build.
    * - ``core_clk`` insertion and skew
      - At most 3.5 ns from the pad, spread at most 0.6 ns, at each corner
      - Every flip-flop and SRAM clock pin of both levels, flat
-     - Not yet run
+     - Missed. After the clock trees, with estimated wires, 5.87 ns of insertion and 3.36 ns of spread at the slow corner (``bp_core`` clocked after the top). The top alone reaches its registers at 1.79 to 2.73 ns, run r09
    * - Lane spread
      - Data arrival minus clock arrival at the capture registers, spread at most 2.0 ns over 12 bits and both corners. Clock insertion at most 3.5 ns
      - Each lane in the routed database
-     - Not yet run
+     - Met on the routed top of run r09: widest spread 0.787 ns (lane 3), clock insertion 1.56 to 2.09 ns
    * - Output window
      - Settled 3.5 ns before and held 2.5 ns after the ``out_clk`` rising edge at its pin, at 50% thresholds, at both corners
      - Each output pin in the routed database, with its 10 to 90% transition listed beside it
-     - Not yet run
+     - Setup on the output pins met by 0.459 ns at the slow corner in run r09. The window report itself has not been run on a routed database
    * - Release latency
      - ``release_latency`` at most 10 cycles without contention
      - ``latency`` run
@@ -879,7 +888,7 @@ every full build.
    * - IR drop
      - At most 2.5% on each rail, 1.5% in ``bp_core`` and 1.0% at the top
      - Static analysis of both levels
-     - Not yet run
+     - Not run. The top's sign-off stopped before its power figure, and ``bp_core`` is not routed
    * - Size
      - Placed standard cells of both levels about 65,000 at ``LANE_FIFO_DEPTH`` 4, corrected from the planned 31,000 (see Size and FIFO depth)
      - Placed databases

@@ -138,8 +138,9 @@ proc balance_clock_taps { } {
       }
       set input [$tap findITerm A]
       set feed [$input getNet]
+      # Name the net apart from its cell, since a netlist cannot give a cell and a wire one name
       set cell [odb::dbInst_create $block $master core_clk_delay_${region}_$step]
-      set net [odb::dbNet_create $block core_clk_delay_${region}_$step]
+      set net [odb::dbNet_create $block core_clk_delay_${region}_${step}_net]
       $net setSigType CLOCK
       [$cell findITerm A] connect $feed
       [$cell findITerm X] connect $net
