@@ -169,6 +169,17 @@ the DRC count of the detailed router.
      - not run
      - 59,462 (after the tree)
      - 931,045
+   * - r11
+     - dc93457
+     - ``berthoudpass``
+     - GDS and sign-off run
+     - +0.459 (extracted)
+     - 0.000
+     - +0.030 func, -2.145 shift
+     - 0
+     - 0
+     - 13,195
+     - 284,660
 
 Records
 -------
