@@ -8,6 +8,7 @@
     "rtl/bp_slot_stream.sv",
     "rtl/bp_slot_queue.sv",
     "rtl/bp_slot_mgr.sv",
+    "rtl/bp_read_row.sv",
     "rtl/bp_bank_xbar.sv",
     "rtl/bp_release.sv",
     "rtl/bp_core.sv"

@@ -219,19 +219,43 @@ module bp_bank_xbar (
 
   // Return the read words to their streams. This path has no register of its own, because
   // the release latency needs the cycle for the slot manager's commit pipeline.
+  // Bank b and bank b + 5 share a row of the floorplan, and the words run down the center column
+  // from the top row to the release engine at the south end. Each row adds its two banks to the
+  // two words coming from the row above, so that a cut across the column carries two words
+  // instead of one word a bank.
+  logic [BANKS-1:0][1:0]   read_pick;
+  logic [4:0][1:0]         chain_valid;
+  logic [4:0][1:0][63:0]   chain_data;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_pick
+    assign read_pick[bank][0] = read_done[bank] & read_done_long[bank];
+    assign read_pick[bank][1] = read_done[bank] & ~read_done_long[bank];
+  end
+
+  // The top row starts the chain
   always_comb begin
-    ret_valid = 2'd0;
-    ret_data = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (read_done[bank] && read_done_long[bank]) begin
-        ret_valid[0] = 1'b1;
-        ret_data[0] = ret_data[0] | read_word[bank];
-      end
-      if (read_done[bank] && !read_done_long[bank]) begin
-        ret_valid[1] = 1'b1;
-        ret_data[1] = ret_data[1] | read_word[bank];
-      end
+    for (int stream = 0; stream < 2; stream++) begin
+      chain_valid[4][stream] = read_pick[4][stream] | read_pick[9][stream];
+      chain_data[4][stream] = ({64{read_pick[4][stream]}} & read_word[4])
+                            | ({64{read_pick[9][stream]}} & read_word[9]);
     end
   end
 
+  for (genvar row = 0; row < 4; row++) begin : g_row
+    bp_read_row u_row (
+      .pick_a     (read_pick[row]),
+      .word_a     (read_word[row]),
+      .pick_b     (read_pick[row + 5]),
+      .word_b     (read_word[row + 5]),
+      .valid_in   (chain_valid[row + 1]),
+      .data_in    (chain_data[row + 1]),
+      .valid_out  (chain_valid[row]),
+      .data_out   (chain_data[row])
+    );
+  end
+
+  assign ret_valid = chain_valid[0];
+  assign ret_data = chain_data[0];
+
 endmodule
+

@@ -39,10 +39,14 @@ foreach entry $srams {
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
 }
 
-# Keep the release engine at the south end of the center column, beside the output pins.
+# Keep the release engine at the south end of the center column, beside the output pins, with the output
+# registers and the last row of the read return, which feeds it. The legalizer keeps every other cell out
+# of the region, and the region spans the column's width: left outside it, they found no row within reach.
 set release_cells {}
 foreach inst [$block getInsts] {
-  if {[string match "u_release/*" [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match "u_release/*" $name] || [regexp {^u_xbar/g_row\\?\[0\\?\]\.u_row/} $name]
+      || [regexp {^pair_[a-z_]+(\\?\[[0-9]+\\?\])?\$} $name]} {
     lappend release_cells $inst
   }
 }
@@ -58,15 +62,22 @@ if {[llength $release_cells] > 0} {
   set column_right [expr {floor(($core_right - $sram_width - $halo) / $site_width) * $site_width}]
   set region_top [expr {$core_bottom + floor(400.0 / $row_height) * $row_height}]
 
+  # Leave 80 um on each side of the region to the logic of the bottom row's two banks, whose channel
+  # mouths open beside it. Spanning the column, the region pushed that logic above the bottom SRAMs,
+  # and the channel nets then overflowed over them and at both mouths.
+  set edge_strip 80.0
+  set region_left [expr {$column_left + round($edge_strip / $site_width) * $site_width}]
+  set region_right [expr {$column_right - round($edge_strip / $site_width) * $site_width}]
+
   # Leave the bottom four rows to the buffers of the pair_* outputs, because the legalizer keeps other cells
   # out of a region, and in a wider column they found no row within reach.
   set region_bottom [expr {$core_bottom + 4 * $row_height}]
   set region [odb::dbRegion_create $block release_south]
-  odb::dbBox_create $region [expr {round($column_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
-    [expr {round($column_right * $dbu)}] [expr {round($region_top * $dbu)}]
+  odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+    [expr {round($region_right * $dbu)}] [expr {round($region_top * $dbu)}]
   set group [odb::dbGroup_create $region release_south]
   foreach inst $release_cells {
     $group addInst $inst
   }
-  puts "Release engine: [llength $release_cells] cells held to x [format %.2f $column_left] to [format %.2f $column_right], y [format %.2f $region_bottom] to [format %.2f $region_top]"
+  puts "Release engine: [llength $release_cells] cells held to x [format %.2f $region_left] to [format %.2f $region_right], y [format %.2f $region_bottom] to [format %.2f $region_top]"
 }
