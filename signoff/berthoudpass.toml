@@ -44,11 +44,12 @@ lef = "build/berthoudpass/views/bp_core_flow.lef"
 gds = "$bp_core_dir/final.gds"
 lib = { slow = "build/berthoudpass/views/bp_core_flow_slow.lib", fast = "build/berthoudpass/views/bp_core_flow_fast.lib", typical = "build/berthoudpass/views/bp_core_flow_typ.lib" }
 
-# scan flip-flops of the top are swapped in after the floorplan
+# scan flip-flops of the top are swapped in after the floorplan, and each chain
+# goes on into bp_core's chain of the same number
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_core/scan_in*" = 0 }
 stage = "layout"
-reason = "scan_replace swaps the top's flip-flops for scan flip-flops after the floorplan"
+reason = "scan_replace swaps the top's flip-flops for scan flip-flops after the floorplan, and the stitched chains drive bp_core's scan_in pins, which the RTL ties low; with scan_en low bp_core's scan flip-flops ignore scan_in, as bp_core's own equivalence shows with its [[inserted]] entry"
 
 # clock-domain crossings, drafted from the crossings check's own list
 [[crossing]]

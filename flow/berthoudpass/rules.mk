@@ -97,10 +97,16 @@ $(BERTHOUDPASS)/place.odb: $(BERTHOUDPASS)/stamps/place $(BERTHOUDPASS)/floorpla
 # Clock trees, then setup and hold repair at both corners with the trees propagated
 $(BERTHOUDPASS)/stamps/cts: $(BERTHOUDPASS)/stamps/place FORCE
 	$(call content_stamp,$< $(BERTHOUDPASS_FLOW)/config.mk $(BERTHOUDPASS_FLOW)/pre_cts.tcl $(BERTHOUDPASS_FLOW)/post_cts.tcl \
-		$(BERTHOUDPASS_FLOW)/clock_taps.tcl $(BERTHOUDPASS_FLOW)/clock_leaf.tcl $(BERTHOUDPASS_FLOW)/forwarded_clock.tcl)
+		$(BERTHOUDPASS_FLOW)/clock_taps.tcl $(BERTHOUDPASS_FLOW)/clock_leaf.tcl $(BERTHOUDPASS_FLOW)/forwarded_clock.tcl \
+		$(BERTHOUDPASS_FLOW)/shift_hold.tcl constraints/berthoudpass_shift.sdc)
 
+# The tree and the functional repair, then hold repair in shift mode in a session of its own
 $(BERTHOUDPASS)/cts.odb: $(BERTHOUDPASS)/stamps/cts $(BERTHOUDPASS)/place.odb
 	$(call timed,berthoudpass-cts,$(BERTHOUDPASS),$(BERTHOUDPASS_ORFS) do-cts)
+	$(call timed,berthoudpass-shift-hold,$(BERTHOUDPASS),SHIFT_HOLD_IN=$(BERTHOUDPASS_RESULTS)/4_cts.odb \
+		SHIFT_HOLD_OUT=$(BERTHOUDPASS_RESULTS)/4_cts.odb SHIFT_SDC=$(abspath constraints/berthoudpass_shift.sdc) \
+		$(BERTHOUDPASS_ORFS) run RUN_SCRIPT=$(abspath $(BERTHOUDPASS_FLOW))/shift_hold.tcl)
+	@grep "^shift hold" $(BERTHOUDPASS)/logs/berthoudpass-shift-hold.log
 	cp $(BERTHOUDPASS_RESULTS)/4_cts.odb $@
 	$(call stage_timing,$@,cts,)
 
