@@ -1,8 +1,8 @@
 # Core partition channel mouths
 
-# Split every signal net that has pins inside a channel and pins elsewhere at that channel's mouth.
-# A buffer at the column edge then joins the part in the channel, which runs along it, to the part
-# outside. Without it the Steiner tree of a net with pins in two channels, or in a channel and far
+# Split every signal net that has several pins inside a channel and pins elsewhere, by a buffer among
+# its pins in the channel. The buffer then joins the part in the channel to the part outside by one
+# branch, which leaves the channel at its mouth. Without it the Steiner tree of a net with pins in two channels, or in a channel and far
 # up or down the column, has branch points over the SRAMs, where no vertical track is free, and
 # global routing cannot clear it.
 proc split_channel_nets {} {
@@ -57,7 +57,6 @@ proc split_channel_nets {} {
   }
 
   set buffers 0
-  set new_buffers [dict create]
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -100,6 +99,15 @@ proc split_channel_nets {} {
       continue
     }
 
+    # Leave a net with one pin in one channel and the rest outside every channel. The Steiner points of
+    # such a tree lie at the median x of its pins, in the column, and the one branch into the channel is a
+    # two-pin segment whose L shape the router turns away from the SRAMs. A buffer there only crowds the
+    # mouth with pins.
+    set channel_keys [lsearch -all -inline -not [dict keys $pins] -1]
+    if {[llength $channel_keys] == 1 && [llength [dict get $pins [lindex $channel_keys 0]]] == 1} {
+      continue
+    }
+
     # Split off one channel: the driver's, so that the rest is handled on the new net, or else any other
     if {$driver_channel >= 0} {
       set channel $driver_channel
@@ -110,8 +118,27 @@ proc split_channel_nets {} {
     set new_net [odb::dbNet_create $block "mouth_net_[expr {$first + $buffers}]"]
     set buffer [odb::dbInst_create $block $buffer_master "mouth_${side}_${channel}_[expr {$first + $buffers}]"]
     lassign [lindex $channels $channel] x_low y_low x_high y_high mouth_x mouth_y
-    $buffer setLocation $mouth_x [expr {$mouth_y - [$buffer_master getHeight] / 2}]
-    dict lappend new_buffers $channel $buffer
+
+    # Put the buffer among its pins in the channel, where the rows are mostly free. Packed in a block at
+    # the mouth, the buffers' pins crowded the gcells there and global routing overflowed around them.
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach member [dict get $pins $channel] {
+      lassign $member kind term
+      if {$kind eq "iterm"} {
+        set box [[$term getInst] getBBox]
+      } else {
+        set box [$term getBBox]
+      }
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    set x [expr {min(max($sum_x / $count, $x_low), $x_high - $buffer_width)}]
+    set y [expr {min(max($sum_y / $count, $y_low), $y_high - round(2.0 * $dbu) - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     incr buffers
 
     # Move the pins on the far side of the buffer to the new net
@@ -137,73 +164,5 @@ proc split_channel_nets {} {
     }
   }
 
-  # Pack each mouth's buffers in rows along the column edge, nearest the channel first, and fix them
-  # Left to the legalizer, they spill into the channel, where their column side would cross the SRAMs.
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set margin [expr {round(12.0 * $dbu)}]
-  dict for {channel members} $new_buffers {
-    lassign [lindex $channels $channel] x_low y_low x_high y_high mouth_x mouth_y
-    set west [expr {$mouth_x > $x_high}]
-    set edge [expr {$west ? $x_high + $margin : $x_low - $margin}]
-    set rows {}
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {abs($row_y - $mouth_y) < round(60.0 * $dbu) && [$box xMin] <= $edge && [$box xMax] >= $edge} {
-        lappend rows [list [expr {abs($row_y - $mouth_y)}] $row]
-      }
-    }
-    set rows [lsort -integer -index 0 $rows]
-
-    # Start each row after the mouth buffers that an earlier pass fixed there
-    set frontier {}
-    foreach entry $rows {
-      set box [[lindex $entry 1] getBBox]
-      set start $edge
-      foreach inst [$block getInsts] {
-        if {![regexp {^mouth_(in|out)_} [$inst getName]] || [$inst getPlacementStatus] ne "FIRM"} {
-          continue
-        }
-        set inst_box [$inst getBBox]
-        if {[$inst_box yMin] != [$box yMin]} {
-          continue
-        }
-        set reach [expr {round(200.0 * $dbu)}]
-        if {$west && [$inst_box xMin] >= $edge - $margin && [$inst_box xMin] < $edge + $reach} {
-          set start [expr {max($start, [$inst_box xMax])}]
-        } elseif {!$west && [$inst_box xMax] <= $edge + $margin && [$inst_box xMax] > $edge - $reach} {
-          set start [expr {min($start, [$inst_box xMin])}]
-        }
-      }
-      lappend frontier $start
-    }
-
-    foreach buffer $members {
-      set width [[$buffer getMaster] getWidth]
-      set best {}
-      set best_cost {}
-      for {set index 0} {$index < [llength $rows]} {incr index} {
-        set cost [expr {abs([lindex $frontier $index] - $edge) + [lindex $rows $index 0]}]
-        if {$best_cost eq "" || $cost < $best_cost} {
-          set best_cost $cost
-          set best $index
-        }
-      }
-      set row [lindex $rows $best 1]
-      set row_x [[$row getBBox] xMin]
-      set x [lindex $frontier $best]
-      if {!$west} {
-        set x [expr {$x - $width}]
-      }
-      set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
-      if {$west && $x < [lindex $frontier $best]} {
-        set x [expr {$x + $site_width}]
-      }
-      $buffer setOrient [$row getOrient]
-      $buffer setLocation $x [[$row getBBox] yMin]
-      $buffer setPlacementStatus FIRM
-      lset frontier $best [expr {$west ? $x + $width : $x}]
-    }
-  }
   puts "Channel nets split at their mouths: $buffers buffers"
 }

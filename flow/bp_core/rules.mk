@@ -130,12 +130,21 @@ $(BP_CORE)/cts.odb: $(BP_CORE)/stamps/cts $(BP_CORE)/place.odb
 
 # Global route with the input diodes, antenna repair and repair on routed estimates
 $(BP_CORE)/stamps/grt: $(BP_CORE)/stamps/cts FORCE
-	$(call content_stamp,$< $(BP_CORE_FLOW)/hooks/pre_global_route.tcl $(BP_CORE_FLOW)/mouths.tcl)
+	$(call content_stamp,$< $(BP_CORE_FLOW)/hooks/pre_global_route.tcl $(BP_CORE_FLOW)/mouths.tcl $(BP_CORE_FLOW)/global_route.tcl)
 
+# The partition's own global route step, since the stock one stops on any overflow at its second pass
 $(BP_CORE)/grt.odb: $(BP_CORE)/stamps/grt $(BP_CORE)/cts.odb
-	$(call timed,bp_core-grt,$(BP_CORE),$(BP_CORE_ORFS) do-5_1_grt)
+	$(call timed,bp_core-grt,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/global_route.tcl \
+		RUN_LOG_NAME_STEM=5_1_grt)
 	cp $(BP_CORE_RESULTS)/5_1_grt.odb $@
 	@sed -n '/GRT-0096/,/^Total/p' $(BP_CORE)/logs/bp_core-grt.log | tail -9
+
+# Slack, cells and area of the global-route database
+.PHONY: bp_core-grt-report
+bp_core-grt-report: $(BP_CORE)/grt.odb
+	$(call timed,bp_core-grt-report,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/grt_report.tcl \
+		RUN_LOG_NAME_STEM=5_1_grt_report)
+	@grep -E "^(worst slack|tns|grt standard)" $(BP_CORE)/logs/bp_core-grt-report.log
 
 # Detailed route and fill cells
 $(BP_CORE)/route.odb: $(BP_CORE)/grt.odb
