@@ -216,13 +216,36 @@ ir-report-fails:
 	if [ $$status -ne 1 ]; then echo "ir_report.py did not refuse the drops (status $$status)"; exit 1; fi; \
 	echo "ir_report.py refused the drops that add beyond the chip's limit, as it must"
 
+# Routed signal layers of both levels, where signoff's own routing check counts the chip ports' bond pads
+.PHONY: wire-layers wire-layers-fails
+wire-layers:
+	$(call require,$(BUILD)/bp_core/final.odb $(BUILD)/berthoudpass/final.odb,bp_core-final berthoudpass-gds)
+	@mkdir -p $(REPORTS)/layers
+	@failed=""; \
+	for level in bp_core berthoudpass; do \
+		echo "== wire-layers: $$level"; \
+		timeout $(REPORT_TIMEOUT) $(OPENROAD) -python -exit scripts/check_wire_layers.py $(BUILD)/$$level/final.odb Metal5 \
+			> $(REPORTS)/layers/$$level.txt 2>&1 || failed="$$failed $$level"; \
+		grep -E '^(PASS|FAIL)' $(REPORTS)/layers/$$level.txt || failed="$$failed $$level(no verdict)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "wire-layers: FAIL in$$failed"; exit 1; fi
+
+# The routed top held to Metal4, which its wires on Metal5 break
+wire-layers-fails:
+	$(call require,$(BUILD)/berthoudpass/final.odb,berthoudpass-gds)
+	@mkdir -p $(REPORTS)/layers
+	@timeout $(REPORT_TIMEOUT) $(OPENROAD) -python -exit scripts/check_wire_layers.py $(BUILD)/berthoudpass/final.odb Metal4 \
+		> $(REPORTS)/layers/faults.txt 2>&1; status=$$?; grep '^FAIL' $(REPORTS)/layers/faults.txt; \
+	if [ $$status -eq 0 ]; then echo "check_wire_layers.py passed wires above Metal4"; exit 1; fi; \
+	echo "check_wire_layers.py refused the wires above Metal4, as it must"
+
 # Every report of the project's own, and each of its checks shown to refuse a faulty input. The flat sessions
 # serve both flat-timing and clock-report, so those two share one make call.
 reports-fails: constraints-check-fails lane-output-report-fails flat-timing-fails clock-report-fails ir-report-fails
 
 reports: reports-fails
 	@failed=""; \
-	for targets in constraints-check lane-output-report "flat-timing clock-report" ir-report; do \
+	for targets in constraints-check lane-output-report "flat-timing clock-report" ir-report "wire-layers wire-layers-fails"; do \
 		$(MAKE) --no-print-directory -k $$targets || failed="$$failed $$targets"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "reports: FAIL in$$failed"; exit 1; fi; \
