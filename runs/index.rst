@@ -180,6 +180,28 @@ the DRC count of the detailed router.
      - 0
      - 13,195
      - 284,660
+   * - r12
+     - 2756fb5
+     - ``bp_core``
+     - global route (own step, overflow left)
+     - -0.216 (clock tree, estimated wires); -1.705 (global route)
+     - -134.136 (global route)
+     - +0.050 (clock tree); -0.518 (global route)
+     - 5,978
+     - not run
+     - 58,074 (global route)
+     - 896,011
+   * - r13
+     - 616ac1c
+     - ``berthoudpass``
+     - GDS and sign-off run
+     - +0.446 (extracted)
+     - 0.000
+     - +0.249 slow, -0.068 fast (7 endpoints)
+     - 0
+     - 0 (router)
+     - 13,470
+     - 289,573
 
 Records
 -------
@@ -194,3 +216,5 @@ Records
 - `r08 top clock taps <r08_top_clocktaps.rst>`_
 - `r09 top clean build <r09_top_cleanbuild.rst>`_
 - `r10 bp_core nets split at the channel mouths <r10_bp_core_mouths.rst>`_
+- `r12 bp_core read return chained down the column <r12_bp_core_read_chain.rst>`_
+- `r13 top with hold repaired in shift mode <r13_top_shift_hold.rst>`_
