@@ -232,13 +232,12 @@ module bp_bank_xbar (
     assign read_pick[bank][1] = read_done[bank] & ~read_done_long[bank];
   end
 
-  // The top row starts the chain
-  always_comb begin
-    for (int stream = 0; stream < 2; stream++) begin
-      chain_valid[4][stream] = read_pick[4][stream] | read_pick[9][stream];
-      chain_data[4][stream] = ({64{read_pick[4][stream]}} & read_word[4])
-                            | ({64{read_pick[9][stream]}} & read_word[9]);
-    end
+  // The top row starts the chain. Continuous assignments, since the rows below drive the rest of
+  // these arrays from their ports.
+  for (genvar stream = 0; stream < 2; stream++) begin : g_top_row
+    assign chain_valid[4][stream] = read_pick[4][stream] | read_pick[9][stream];
+    assign chain_data[4][stream] = ({64{read_pick[4][stream]}} & read_word[4])
+                                 | ({64{read_pick[9][stream]}} & read_word[9]);
   end
 
   for (genvar row = 0; row < 4; row++) begin : g_row
