@@ -80,6 +80,6 @@ fanout miss is a hold buffer that the same repair put in the output stage.
 The port skew comes from the south tap: the tap balancing after the tree
 estimated the south trunk at 2.717 ns and added three delay buffers, and
 extracted the trunk's long wire alone takes 1.47 ns, so the output registers
-are clocked at 3.36 ns. Run r11 passed both of these checks with one delay
-buffer on that tap. Not yet tried: the shift pass after global routing as
+are clocked at 3.36 ns. Run r11 passed both of these checks; in run r09 the
+south tap had one delay cell. Not yet tried: the shift pass after global routing as
 well, and the trunk's wire estimate taken from the routed layer.
