@@ -19,7 +19,7 @@ detail-routed, and the chip is **not signed off**.
 
 Figures for the top come from run r13 (commit 616ac1c) and its sign-off run on
 that build, for `bp_core` from run r12 (commit 2756fb5), and bench figures from
-`make bench` on commit a900a54, with `LANE_FIFO_DEPTH` = 4. Top figures at the
+`make bench` on commit f79eb58, with `LANE_FIFO_DEPTH` = 4. Top figures at the
 `bp_core` boundary rest on its placed views, which have no clock tree inside,
 and are estimates.
 
