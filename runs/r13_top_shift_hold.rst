@@ -72,6 +72,10 @@ miss were new, and now stand in ``signoff/pending``::
     clocks      port_skew/func/slow_1p08V_125C/core_clk: 0.90891 ns (at most 0.5),
                 u_out/out_data[0]$_DFFE_PN0P_/CLK at 3.364, mean 2.455; 28 of 28 port registers over
 
+With these rows (commit 2d8e2d8) a second run on the same build ended
+SIGNOFF OPEN: 21 passed; open: routing, power, ir, drc, lvs, slack, clocks,
+electrical, levels, record.
+
 The shift miss is on paths that the shift pass had repaired: repair at global
 routing, with the functional constraints, put two ``sg13g2_buf_16`` wire
 buffers after the delay cell on ``scan_in[2]``'s path, which now arrives at
