@@ -124,12 +124,18 @@ endef
 # Global routing with antenna diodes at bp_core's pins, repair and antenna repair
 $(BERTHOUDPASS)/stamps/grt: $(BERTHOUDPASS)/stamps/cts FORCE
 	$(call content_stamp,$< $(BERTHOUDPASS_FLOW)/config.mk $(BERTHOUDPASS_FLOW)/pre_global_route.tcl \
-		$(BERTHOUDPASS_FLOW)/post_global_route.tcl $(BERTHOUDPASS_FLOW)/core_diodes.tcl flow/common/fastroute.tcl)
+		$(BERTHOUDPASS_FLOW)/post_global_route.tcl $(BERTHOUDPASS_FLOW)/core_diodes.tcl flow/common/fastroute.tcl \
+		$(BERTHOUDPASS_FLOW)/shift_hold_grt.tcl)
 
+# Global routing with the functional repair, then shift-mode hold in a session of its own
 $(BERTHOUDPASS)/grt.odb: $(BERTHOUDPASS)/stamps/grt $(BERTHOUDPASS)/cts.odb
 	$(call timed,berthoudpass-grt,$(BERTHOUDPASS),$(BERTHOUDPASS_ORFS) do-5_1_grt)
-	cp $(BERTHOUDPASS_RESULTS)/5_1_grt.odb $@
 	@sed -n '/GRT-0096/,/^Total/p' $(BERTHOUDPASS)/logs/berthoudpass-grt.log | tail -n 12
+	$(call timed,berthoudpass-shift-hold-grt,$(BERTHOUDPASS),SHIFT_HOLD_IN=$(BERTHOUDPASS_RESULTS)/5_1_grt.odb \
+		SHIFT_HOLD_OUT=$(BERTHOUDPASS_RESULTS)/5_1_grt.odb SHIFT_SDC=$(abspath constraints/berthoudpass_shift.sdc) \
+		$(BERTHOUDPASS_ORFS) run RUN_SCRIPT=$(abspath $(BERTHOUDPASS_FLOW))/shift_hold_grt.tcl)
+	@grep -E "^shift hold|GRT-0096|^Total" $(BERTHOUDPASS)/logs/berthoudpass-shift-hold-grt.log
+	cp $(BERTHOUDPASS_RESULTS)/5_1_grt.odb $@
 	$(call stage_timing,$@,grt,)
 
 # Congestion map and layout picture of the global route, read before detailed routing

@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set channel_bottom [expr {[$box yMin] - round(60.0 * $dbu)}]
+  set channel_bottom [expr {[$box yMin] - round(80.0 * $dbu)}]
   set channel_top [expr {[$box yMin] - round(2.0 * $dbu)}]
   set rows {}
   foreach row [$block getRows] {

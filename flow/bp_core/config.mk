@@ -41,13 +41,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# Two SRAM strips of 784.48 um leave a 515.20 um center column, and five rows of SRAMs with their 60 um channels
-# take 1982.3 um. The 62.7 um north band above them holds the configuration and status registers by their pins.
+# Two SRAM strips of 784.48 um leave a 515.20 um center column, and five rows of SRAMs with their 80 um channels
+# take 2082.3 um. Each bank's wires (about 145) leave its channel at the mouth on Metal3 and Metal5, and with
+# 60 um channels they overflowed there (run r12). The 62.7 um north band above them has rows only in the column.
 # Every vertical wire runs in the column or a channel, since the SRAMs block Metal2 to Metal4. At 415.36 um the
 # column overflowed at global route. A wider partition leaves the top's lanes 2 and 3 too narrow a strip east of
 # it, and at 615.52 um the top's placer diverged there (GPL-0305).
-export DIE_AREA = 0 0 2084.16 2044.98
-export CORE_AREA = 0 0 2084.16 2044.98
+export DIE_AREA = 0 0 2084.16 2144.98
+export CORE_AREA = 0 0 2084.16 2144.98
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_COMMON)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_BP_CORE)/hooks/post_floorplan.tcl

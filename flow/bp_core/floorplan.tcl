@@ -20,8 +20,8 @@ if {[llength $srams] != 10} {
 }
 
 # Stack them in two strips of five, unrotated so that their pins face the channel below.
-# Each channel is 60 um tall and holds the bank's input and output registers.
-set channel 60.0
+# Each channel is 80 um tall and holds the bank's input and output registers.
+set channel 80.0
 foreach entry $srams {
   lassign $entry name inst
   set index [lsearch -exact $srams $entry]

@@ -22,6 +22,32 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Repair on global-route parasitics
+# Setup is repaired with the scan controls held low, as sign-off's functional mode holds them, since the
+# flow's constraints leave them free and their paths only matter in shift mode, at a fourth of the rate.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing_helper -setup
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing_helper -hold
+
+# Move what landed over an SRAM, split new nets at the channels' mouths, and legalize
+source [file dirname [info script]]/mouths.tcl
+source [file dirname [info script]]/snap.tcl
+snap_cells_off_srams
+split_channel_nets
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Route again from the start, since the incremental pass stops on any overflow that is left
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

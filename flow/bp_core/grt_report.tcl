@@ -19,3 +19,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "grt standard cells %d, %.0f um2" $cells $area]
 report_checks -path_delay max -format end -group_path_count 8
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -format end -group_path_count 8
+
+# Functional mode as sign-off times it, with the scan controls held low
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "func mode, scan controls held low"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay max -format end -group_path_count 20

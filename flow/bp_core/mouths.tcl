@@ -18,7 +18,7 @@ proc split_channel_nets {} {
       continue
     }
     set box [$inst getBBox]
-    set bottom [expr {[$box yMin] - round(60.0 * $dbu)}]
+    set bottom [expr {[$box yMin] - round(80.0 * $dbu)}]
     if {[$box xMin] == [[$block getCoreArea] xMin]} {
       set mouth_x [expr {[$box xMax] + round(3.0 * $dbu)}]
     } else {

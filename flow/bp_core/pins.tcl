@@ -28,8 +28,36 @@ foreach inst [$block getInsts] {
 set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $exclude]
 
 # Place each interface on the edge that faces its logic
-set_io_pin_constraint -region left:* -pin_names {lane0_* lane1_*}
-set_io_pin_constraint -region right:* -pin_names {lane2_* lane3_*}
+# Spread each lane over three of its side's six openings, a third of its pins in each, since the
+# banks' own wires fill most of each channel's mouth
+set openings {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] == [$die xMin]} {
+    lappend openings [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  }
+}
+set openings [lsort -real $openings]
+set spans {}
+set bottom [expr {[$die yMin] / double($dbu)}]
+foreach sram_bottom $openings {
+  lappend spans [list $bottom $sram_bottom]
+  set bottom [expr {$sram_bottom + 336.46}]
+}
+lappend spans [list $bottom $die_top]
+set lane_spans {0 {0 1 2} 1 {3 4 5} 2 {0 1 2} 3 {3 4 5}}
+foreach lane {0 1 2 3} {
+  set names [list lane${lane}_valid lane${lane}_head lane${lane}_last lane${lane}_ok]
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend names "lane${lane}_data\[$bit\]"
+  }
+  set side [expr {$lane < 2 ? "left" : "right"}]
+  set share [expr {([llength $names] + 2) / 3}]
+  foreach span [dict get $lane_spans $lane] part {0 1 2} {
+    lassign [lindex $spans $span] low high
+    set group [lrange $names [expr {$part * $share}] [expr {$part * $share + $share - 1}]]
+    set_io_pin_constraint -region [format "%s:%.2f-%.2f" $side [expr {$low + 1.0}] [expr {$high - 1.0}]] -pin_names $group
+  }
+}
 set_io_pin_constraint -region bottom:* -pin_names {pair_*}
 set_io_pin_constraint -region top:* -pin_names {core_clk rst_n test_mode scan_en scan_in* scan_out* cfg_* sts_*}
 

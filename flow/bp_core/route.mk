@@ -12,10 +12,10 @@ export POST_CTS_TCL = $(FLOW_BP_CORE)/clock.tcl
 # repaired setup and hold, and what is left is mended by an ECO on the routed database.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_BP_CORE)/hooks/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
-# Carry on past the overflow that global routing leaves, so that detailed routing shows where it lands,
-# and bound detailed routing to 8 iterations and the antenna repair to the diodes placed at global route
+# Carry on past the overflow that global routing leaves, so that detailed routing shows where it lands.
+# Detailed routing stops after 20 iterations, and antenna repair after two rounds, each of which routes again.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 8
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 20
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export SKIP_REPORT_METRICS = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

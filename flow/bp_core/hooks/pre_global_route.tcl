@@ -47,5 +47,5 @@ global_connect
 # Derate Metal2 and Metal3 less than the top does. Every vertical wire runs in the center column or a
 # channel, and every horizontal one of a bank runs along its channel, since over the SRAMs only Metal5 is
 # free. FastRoute's region adjustments only reduce capacity, so these are set for the whole layer.
-set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.3
