@@ -238,9 +238,11 @@ of the plan but has not been produced yet.
        top's east strip still allows (overflow 73,279 tracks). Each bank's
        registers are now fixed in their channel during placement (32,282),
        cells are kept off the SRAMs and every net that leaves a channel is
-       buffered at its mouth (31,229). The crowding at the mouths and the
-       vertical traffic of the column are open, with a read return chained
-       row by row as the proposed fix.
-     - Global route and congestion map of ``bp_core`` (runs r02, r03, r05 and
-       r10)
-     - Open
+       buffered at its mouth (31,229). The read return is chained row by
+       row (5,978). About 145 wires of each bank leave its channel at the
+       mouth, more than a 60 um channel holds, so each channel is 80 um tall,
+       each lane's pins are split over three openings and the north band has
+       rows only in the column (54).
+     - Global route and congestion map of ``bp_core`` (runs r02, r03, r05,
+       r10, r12 and r14)
+     - Fixed at global route

@@ -456,8 +456,9 @@ wider ``bp_core``). The outline is frozen with the RTL.
      - 34
 
 The core height is also checked against ``bp_core``: its offset, its height,
-100 um of clearance and the keep-out need 83.16 + 2044.98 + 100 + 400 =
-2628.14 um, which the square core exceeds by 29 um. The starting utilization
+100 um of clearance and the keep-out need 83.16 + 2144.98 + 100 + 400 =
+2728.14 um, which is more than the square core, so the core is heightened to
+2729.16 um (run r14). The starting utilization
 comes out at 53.0%.
 
 .. list-table::
@@ -504,17 +505,21 @@ the process monitor and supply clamp carried over from the previous part, and
 it is a hard placement blockage with routing blockages on Metal1 to Metal5.
 Supply straps on TopMetal1 and TopMetal2 may cross it.
 
-``bp_core`` is a rectangle of 2084.16 um x 2044.98 um. It was first sized to
+``bp_core`` is a rectangle of 2084.16 um x 2144.98 um. It was first sized to
 its first full synthesis at 1984.32 um wide, and then widened by 99.84 um
 because global routing overflowed in the center column (runs r02 and r03).
 A wider partition made the top's placer diverge in the strip east of it. Its SRAMs stand in two strips of five, unrotated with their pins
-facing down, flush with the partition's west and east edges. A 60 um channel
+facing down, flush with the partition's west and east edges. An 80 um channel
 below each SRAM holds its input and output registers and wiring, so a strip is
-5 x 396.46 um = 1982.3 um tall. The 62.7 um band above the strips holds the
-configuration and status registers beside their pins. The two strips take
+5 x 416.46 um = 2082.3 um tall. About 145 wires of each bank leave its channel
+at the mouth on Metal3 and Metal5, and with 60 um channels they overflowed there
+(runs r12 and r14). Each lane's pins are split over three openings of its side,
+a third in each. The 62.7 um band above the strips has rows only in the
+column. The two strips take
 2 x 784.48 um = 1568.96 um of the width and leave a center column of
-515.20 um for the write ports, the slot manager, the crossbar control and the
-release engine. The release engine is held to the lowest 105 rows (396.9 um) of the column,
+515.20 um for the write ports, the slot manager, the crossbar control, the
+configuration registers and the release engine. The release engine is held to
+the lowest 105 rows (396.9 um) of the column,
 beside the ``pair_`` pins and the output stage below.
 
 The regions of the core are placed as follows, in um from the core's southwest

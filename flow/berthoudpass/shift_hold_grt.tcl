@@ -79,6 +79,65 @@ report_checks -path_delay min -format end -group_path_count 20
 # Repair, then legalize and route the changed nets
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Put a buffer after each delay cell that drives a long wire, then repair hold again.
+# On a scan input a delay cell drove 320 fF, past the kit's limit, and took 2 ns,
+# which put that path 0.6 ns over its functional bound.
+proc buffer_delay_cell_wires { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match "sg13g2_dlygate*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set length [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
+      + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+    if {$length < 400.0} {
+      continue
+    }
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
+    set name delay_wire_buffer_[incr ::delay_wire_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set wire [odb::dbNet_create $block ${name}_net]
+    foreach term $loads {
+      $term disconnect
+      $term connect $wire
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $wire
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "shift hold: buffered %s after %s, %.0f um" [$net getName] [$inst getName] $length]
+    incr count
+  }
+  return $count
+}
+set ::delay_wire_buffers 0
+if {[buffer_delay_cell_wires] > 0} {
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_hold.rpt
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -113,10 +113,11 @@ bp_core-clean:
 	rm -rf $(BP_CORE)/orfs $(BP_CORE)/stamps $(BP_CORE)/*.odb $(BP_CORE)/synth.v
 
 # Clock tree, with setup and hold repair against the propagated clock
-.PHONY: bp_core-cts bp_core-grt bp_core-route bp_core-final bp_core-views
+.PHONY: bp_core-cts bp_core-grt bp_core-route bp_core-route-eco bp_core-final bp_core-views
 bp_core-cts: $(BP_CORE)/cts.odb
 bp_core-grt: $(BP_CORE)/grt.odb
 bp_core-route: $(BP_CORE)/route.odb
+bp_core-route-eco: $(BP_CORE)/route_eco.odb
 bp_core-final: $(BP_CORE)/final.odb $(BP_CORE)/final.gds
 bp_core-views: $(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(BP_CORE)/final/bp_core_fast.lib \
 	$(BP_CORE)/final/bp_core_typ.lib
@@ -151,8 +152,17 @@ $(BP_CORE)/route.odb: $(BP_CORE)/grt.odb
 	$(call timed,bp_core-route,$(BP_CORE),$(BP_CORE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(BP_CORE_RESULTS)/5_route.odb $@
 
+# Timing ECO on the routed database, from extracted parasitics
+$(BP_CORE)/route_eco.odb: $(BP_CORE)/route.odb $(BP_CORE_FLOW)/route_eco.tcl $(BP_CORE_FLOW)/snap.tcl
+	cp $(BP_CORE)/route.odb $(BP_CORE_RESULTS)/5_route.odb
+	$(call timed,bp_core-route-eco,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_route_eco)
+	@grep -E "^route eco|Number of violations" $(BP_CORE)/logs/bp_core-route-eco.log | tail -n 4
+	cp $(BP_CORE_RESULTS)/5_route.odb $@
+
 # Extraction, final reports and the GDS with the SRAMs merged
-$(BP_CORE)/final.odb $(BP_CORE)/final.gds &: $(BP_CORE)/route.odb
+$(BP_CORE)/final.odb $(BP_CORE)/final.gds &: $(BP_CORE)/route_eco.odb
+	cp $(BP_CORE)/route_eco.odb $(BP_CORE_RESULTS)/5_route.odb
 	$(call timed,bp_core-finish,$(BP_CORE),$(BP_CORE_ORFS) do-finish do-gds)
 	cp $(BP_CORE_RESULTS)/6_final.odb $(BP_CORE)/final.odb
 	cp $(BP_CORE_RESULTS)/6_final.gds $(BP_CORE)/final.gds

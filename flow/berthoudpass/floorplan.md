@@ -20,7 +20,7 @@ The core is sized for a starting utilization of 53%. The content is the top's ow
 | Core origin | 180 um pad + 70 um bond pad + 70 um seal-ring margin + 35 um gap, up to the site and row grid | 355.20, 355.32 um |
 | Die | core plus both margins | 3399 x 3402 um |
 
-The height is checked against `bp_core`'s needs: 83.16 + 2044.98 + 100 + 400 = 2628.14 um, which the square core exceeds by 63 um.
+The height is checked against `bp_core`'s needs: 83.16 + 2044.98 + 100 + 400 = 2628.14 um, which the square core exceeds by 63 um. Since run r14 `bp_core` is 2144.98 um tall, and the check then heightens the core to 2729.16 um.
 
 ## Pad ring
 
