@@ -87,6 +87,21 @@ if { $known != $all } {
   error "scan_chains: [expr { $all - $known }] flip-flops on clocks that no chain takes"
 }
 
+# Keep synchronizer first stages off the end of each segment, where a lock-up latch
+# or bp_core's scan input would load them besides their second stage
+proc settle_tail { segment } {
+  for { set index [expr { [llength $segment] - 1 }] } { $index >= 0 } { incr index -1 } {
+    if { ![string match "*u_stage_1" [[lindex $segment $index] getName]] } {
+      set inst [lindex $segment $index]
+      return [concat [lreplace $segment $index $index] [list $inst]]
+    }
+  }
+  return $segment
+}
+for { set chain 0 } { $chain < 4 } { incr chain } {
+  dict set segments $chain [lmap segment [dict get $segments $chain] { settle_tail $segment }]
+}
+
 # Insert a lock-up latch, open while the launching clock is low
 proc lock_up { chain index from } {
   set block [ord::get_db_block]

@@ -104,7 +104,7 @@ proc buffer_delay_cell_wires { } {
     }
     set length [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
       + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
-    if {$length < 400.0} {
+    if {$length < 250.0} {
       continue
     }
     set loads {}
