@@ -202,6 +202,28 @@ the DRC count of the detailed router.
      - 0 (router)
      - 13,470
      - 289,573
+   * - r14
+     - 3818dca
+     - ``bp_core``
+     - global route; detailed route not ended
+     - -0.410 (global route, scan controls low)
+     - -13.437
+     - -0.431
+     - 54
+     - 33 after 17 of 20 iterations, not ended
+     - 58,091 (global route)
+     - 904,333
+   * - r15
+     - bdaa9f5
+     - ``berthoudpass``
+     - GDS and sign-off run, placed views of ``bp_core``
+     - +0.044 (extracted); sign-off -0.044 on one path-delay bound
+     - 0.000
+     - +0.307 slow, +0.064 fast
+     - 0
+     - 0 (router)
+     - 13,630
+     - 290,416
 
 Records
 -------
@@ -218,3 +240,5 @@ Records
 - `r10 bp_core nets split at the channel mouths <r10_bp_core_mouths.rst>`_
 - `r12 bp_core read return chained down the column <r12_bp_core_read_chain.rst>`_
 - `r13 top with hold repaired in shift mode <r13_top_shift_hold.rst>`_
+- `r14 bp_core with 80 um channels <r14_bp_core_channels.rst>`_
+- `r15 top around the taller bp_core <r15_top_taller_core.rst>`_

@@ -8,37 +8,37 @@ stream of 24-bit pixel pairs at 100 MHz. The chip has a pad ring and two levels:
 the chip top `berthoudpass` and the hardened partition `bp_core`, which holds the
 SRAMs and all logic that touches them.
 
-<img src="runs/img/r13_top_final.png" width="320" alt="routed chip top">
+<img src="runs/img/r15_top_final.png" width="320" alt="routed chip top">
 
 The chip top is routed to GDS with a pad ring, seal ring and fill, on placed
 views of `bp_core`. `bp_core` is placed with its clock tree and globally
-routed, but its global route still overflows (5,978 tracks), so it is not
-detail-routed, and the chip is **not signed off**.
+routed with 54 tracks of overflow, and its detailed routing had not ended when
+run r14 was recorded, so the chip is **not signed off**.
 
 ## Targets and results
 
-Figures for the top come from run r13 (commit 616ac1c) and its sign-off run on
-that build, for `bp_core` from run r12 (commit 2756fb5), and bench figures from
+Figures for the top come from run r15 (commit bdaa9f5) and its sign-off run on
+that build, for `bp_core` from run r14 (commit 3818dca), and bench figures from
 `make bench` on commit f79eb58, with `LANE_FIFO_DEPTH` = 4. Top figures at the
 `bp_core` boundary rest on its placed views, which have no clock tree inside,
 and are estimates.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 100 MHz at 1.08 V, 125 C | top +0.446 ns extracted; `bp_core` -0.216 ns after its clock tree and -1.705 ns at global route, estimated wires | r13, r12 |
-| Hold | slow and fast corners | top func met in sign-off (the flow's own report: -0.068 ns at fast on 7 `scan_en` endpoints); top shift -0.824 ns at slow on 2 endpoints; `bp_core` +0.050 ns after its tree, -0.518 ns at global route | r13, r12 |
+| Core clock, setup | 100 MHz at 1.08 V, 125 C | top: sign-off func -0.044 ns on one path-delay bound (`scan_in[3]` to lane 3), every register-to-register path met (flow report +0.044 ns extracted); `bp_core` -0.410 ns at global route, scan controls held low | r15, r14 |
+| Hold | slow and fast corners | top func and shift met in sign-off (flow report +0.064 ns at fast); `bp_core` -0.431 ns at global route on bank 0's SRAM inputs | r15, r14 |
 | `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 5.87 ns and 3.36 ns at slow on clock-tree databases built before run r12, `bp_core` clocked after the top; not measured since | `make reports` on the clock-tree stage |
-| Port register skew (sign-off `clocks`) | at most 0.5 ns | top func 0.909 ns at slow: the output registers' tap arrives late | r13 |
+| Port register skew (sign-off `clocks`) | at most 0.5 ns | top met in sign-off | r15 |
 | Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | 0.787 ns widest (lane 3), insertion 1.56 to 2.09 ns, top flow's report | r09 |
-| Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | output setup met by 0.446 ns (slow); the window report is not yet run on a routed database | r13 |
+| Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | output setup met in sign-off; the window report is not yet run on a routed database | r15 |
 | Release latency | at most 10 cycles | 9 | bench `latency` |
 | Tuple spacing `tuple_cycles` | at most 1,280 | 1,280 | bench `workload` |
 | Idle cycles `idle_cycles` | 0 | 0 | bench `workload` |
-| Starting utilization | 53% | 53.0% | top floorplan report |
-| Core aspect | 1.0 to 1.2 | 1.000 | top floorplan report |
-| Signal layers | Metal1 to Metal5 | top: no routed wire above Metal5 (`make wire-layers`); `bp_core` not routed | r13 |
+| Starting utilization | 53% | 51.5% (the core is heightened to keep 100 um between `bp_core` and the keep-out) | top floorplan report, r15 |
+| Core aspect | 1.0 to 1.2 | 1.028 | top floorplan report, r15 |
+| Signal layers | Metal1 to Metal5 | top: no routed wire above Metal5 (`scripts/check_wire_layers.py`); `bp_core` not routed | r15 |
 | Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | not measured | |
-| Size | about 31,000 placed cells | 58,074 in `bp_core` at global route, 13,470 at the top; planned size corrected | r12, r13 |
+| Size | about 31,000 placed cells | 58,091 in `bp_core` at global route, 13,630 at the top; planned size corrected | r14, r15 |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | `make bench` |
 | Coverage | 90% of lines and branches | 98.5% and 98.0% | `make coverage` |
 
@@ -56,30 +56,33 @@ refuse a faulty input.
 
 Open:
 
-- `bp_core` does not route. Global routing leaves 5,978 tracks of overflow
-  (run r12, down from 31,229 in run r10 after the read return was chained
-  down the column), at the mouths of the middle channels, where the lane pins
-  stand, and where the slot manager spills into the north band above the
-  SRAMs. Detailed routing, extraction, the routed views, the partition's GDS
-  and its whole sign-off wait for it. Its setup misses by 1.7 ns with
-  global-route parasitics, on the slot manager's release queue. The next steps
-  are in run r12.
+- `bp_core` is not yet routed. With 80 um SRAM channels, lane pins spread over
+  three openings each and repair at global route, global routing leaves 54
+  tracks of overflow (run r14, down from 5,978 in run r12). Its detailed
+  routing fell from 56,669 violations to 33 in 17 of its 20 iterations, the
+  last ones in the crossbar at the center of the column, and had not ended
+  when the run was recorded. With global-route
+  parasitics setup misses by 0.410 ns on bank write data and hold by 0.431 ns
+  on bank 0's SRAM inputs. A timing ECO on the routed database
+  (`flow/bp_core/route_eco.tcl`, ahead of the final stage) is written but has
+  not run. Extraction, the routed views, the partition's GDS and its whole
+  sign-off wait for the route.
 - A slot manager with linked lists, as the requirements describe, was tried
   on a branch that is not in this repository: it saved about 6,200 cells, but
   its placed setup missed by 3.0 ns and its mutants fell to 24 of 30.
 - `core_clk` insertion and spread from the pad miss their limits (5.87 ns and
   3.36 ns at slow on the clock-tree databases), because `bp_core`'s own tree
   has 12 to 13 buffers and is not balanced against the top.
-- The top (run r13): shift-mode hold misses by 0.824 ns on two scan inputs,
-  after the flow's new shift-mode hold pass, because repair at global routing
-  puts fast wire buffers on them; the output registers' clock tap arrives
-  0.9 ns after the other port registers (sign-off `clocks`, port skew); and one
-  hold buffer in the output stage drives 22 pins (sign-off `electrical`).
+- The top (run r15, on placed views of `bp_core`): one functional path-delay
+  bound misses by 0.044 ns (`scan_in[3]` to lane 3's capture register), since
+  the shift-mode hold pass after global routing puts delay cells on that scan
+  input. The shift-hold, port-skew and fanout misses of run r13 are gone.
 - The top's sign-off cannot run DRC, LVS, power, IR or the level check without
   `bp_core`'s GDS. Its routing check counts the 97 ports, whose pins are their
   bond pads on TopMetal2, as nets above Metal5 (a `tool:` row in
   `signoff/pending`); the project's own check of the routed wires
-  (`make wire-layers`) stands in for that item.
+  (`make wire-layers`, which also needs `bp_core`'s routed database) stands in
+  for that item.
 - Static IR drop, the flat timing across both levels and the output window
   report on routed data have not been measured. The output bank's simultaneous
   switching (review row S3) has not been simulated.
