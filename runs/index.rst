@@ -210,7 +210,7 @@ the DRC count of the detailed router.
      - -13.437
      - -0.431
      - 54
-     - 33 after 17 of 20 iterations, not ended
+     - 18 after 20 iterations; pass after antenna repair not ended
      - 58,091 (global route)
      - 904,333
    * - r15

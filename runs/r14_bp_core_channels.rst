@@ -102,14 +102,18 @@ Detailed routing
 antenna repair) ran from this global route on eight threads. The violation
 count after each iteration::
 
-    56669 38201 35982 5019 1564 881 665 399 358 324 163 113 87 55 46 40 33
+    56669 38201 35982 5019 1564 881 665 399 358 324 163 113 87 55 46 40 33 33 24 19 18
 
 The first iterations took 12 to 17 minutes each and the later ones 2 to 10.
 After the fifth, the DRC report put almost all of the 881 violations (Metal2
 shorts and spacing) at x 900 to 1,100 um and y 900 to 1,200 um, the crossbar's
 cells in the middle of the column, where the 80 um run's global route had
-also overflowed upright. The run had not ended when this record was written,
-so extraction, the timing ECO and the final stage have not run on it.
+also overflowed upright. The 20 iterations ended with 18 violations. The
+antenna check then found 455 violations and the repair inserted 715 diodes,
+and the router's next pass started from 25,864 violations, since the diodes
+moved cells across the whole partition. That pass had not ended when this
+record was written, so extraction, the timing ECO and the final stage have
+not run on it.
 
 Not run: the 80 um channels with the lane pins where run r12 put them, so the
 share of the spread pins in the result is not known.

@@ -59,9 +59,10 @@ Open:
 - `bp_core` is not yet routed. With 80 um SRAM channels, lane pins spread over
   three openings each and repair at global route, global routing leaves 54
   tracks of overflow (run r14, down from 5,978 in run r12). Its detailed
-  routing fell from 56,669 violations to 33 in 17 of its 20 iterations, the
-  last ones in the crossbar at the center of the column, and had not ended
-  when the run was recorded. With global-route
+  routing fell from 56,669 violations to 18 in its 20 iterations, the last
+  ones in the crossbar at the center of the column. Antenna repair then added
+  715 diodes, and the router's pass after it had not ended when the run was
+  recorded. With global-route
   parasitics setup misses by 0.410 ns on bank write data and hold by 0.431 ns
   on bank 0's SRAM inputs. A timing ECO on the routed database
   (`flow/bp_core/route_eco.tcl`, ahead of the final stage) is written but has
