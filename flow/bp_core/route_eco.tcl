@@ -88,8 +88,15 @@ puts "route eco: [dict size $touched] nets routed again"
 
 # Route the touched nets, then fill and connect the supplies
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+
+# Repair the antennas that the rerouted nets broke, once
+if {[check_antennas] > 0 && [repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_route_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -131,12 +131,15 @@ $(BP_CORE)/cts.odb: $(BP_CORE)/stamps/cts $(BP_CORE)/place.odb
 
 # Global route with the input diodes, antenna repair and repair on routed estimates
 $(BP_CORE)/stamps/grt: $(BP_CORE)/stamps/cts FORCE
-	$(call content_stamp,$< $(BP_CORE_FLOW)/hooks/pre_global_route.tcl $(BP_CORE_FLOW)/mouths.tcl $(BP_CORE_FLOW)/global_route.tcl)
+	$(call content_stamp,$< $(BP_CORE_FLOW)/hooks/pre_global_route.tcl $(BP_CORE_FLOW)/mouths.tcl $(BP_CORE_FLOW)/global_route.tcl \
+		$(BP_CORE_FLOW)/antennas.tcl)
 
 # The partition's own global route step, since the stock one stops on any overflow at its second pass
 $(BP_CORE)/grt.odb: $(BP_CORE)/stamps/grt $(BP_CORE)/cts.odb
 	$(call timed,bp_core-grt,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/global_route.tcl \
 		RUN_LOG_NAME_STEM=5_1_grt)
+	$(call timed,bp_core-antennas,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/antennas.tcl \
+		RUN_LOG_NAME_STEM=5_1_grt_antennas)
 	cp $(BP_CORE_RESULTS)/5_1_grt.odb $@
 	@sed -n '/GRT-0096/,/^Total/p' $(BP_CORE)/logs/bp_core-grt.log | tail -9
 
