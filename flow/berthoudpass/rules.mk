@@ -97,7 +97,7 @@ $(BERTHOUDPASS)/place.odb: $(BERTHOUDPASS)/stamps/place $(BERTHOUDPASS)/floorpla
 # Clock trees, then setup and hold repair at both corners with the trees propagated
 $(BERTHOUDPASS)/stamps/cts: $(BERTHOUDPASS)/stamps/place FORCE
 	$(call content_stamp,$< $(BERTHOUDPASS_FLOW)/config.mk $(BERTHOUDPASS_FLOW)/pre_cts.tcl $(BERTHOUDPASS_FLOW)/post_cts.tcl \
-		$(BERTHOUDPASS_FLOW)/clock_taps.tcl $(BERTHOUDPASS_FLOW)/clock_leaf.tcl $(BERTHOUDPASS_FLOW)/forwarded_clock.tcl \
+		$(BERTHOUDPASS_FLOW)/clock_taps.tcl flow/common/clock_fanout.tcl $(BERTHOUDPASS_FLOW)/clock_leaf.tcl $(BERTHOUDPASS_FLOW)/forwarded_clock.tcl \
 		$(BERTHOUDPASS_FLOW)/shift_hold.tcl constraints/berthoudpass_shift.sdc)
 
 # The tree and the functional repair, then hold repair in shift mode in a session of its own

@@ -4,9 +4,14 @@
 set ::clock_tree_built 1
 read_sdc $::env(BP_CORE_SDC)
 
+# Keep clock fanout within eight
+source [file dirname [info script]]/../common/clock_fanout.tcl
+split_clock_fanout
+
 # Split the nets that leave a channel at its mouth, then legalize the new buffers
 source [file dirname [info script]]/mouths.tcl
 source [file dirname [info script]]/snap.tcl
+snap_cells_off_srams
 split_channel_nets
 detailed_placement
 global_connect
