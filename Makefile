@@ -24,6 +24,7 @@ help:
 	@echo "  make coverage           line and branch coverage of the RTL over the chip bench"
 	@echo "  make fourstate          four-state reset simulation of the RTL in Icarus"
 	@echo "  make scan-sim           scan shift simulation of the placed netlists in Verilator"
+	@echo "  make sso                south output bank switching in ngspice with bond wires (sso-fails: refusals)"
 	@echo "  make ci                 every check that CI runs"
 	@echo "  make signoff            both levels to GDS, their full sign-off runs and the project's own reports"
 
@@ -53,4 +54,4 @@ berthoudpass-signoff: bp_core-views
 # Both levels from a clean checkout to GDS, their sign-off runs, and the project's own simulations and reports.
 # Every step runs even when an earlier one fails, and the count comes last.
 signoff:
-	bash scripts/ci.sh bp_core-signoff berthoudpass-signoff reports fourstate scan-sim
+	bash scripts/ci.sh bp_core-signoff berthoudpass-signoff reports fourstate scan-sim sso

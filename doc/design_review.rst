@@ -201,14 +201,18 @@ of the plan but has not been produced yet.
        pads on the south side. The I/O ground may bounce by about 0.7 V
        (estimate, with 2 nH for each bond wire).
      - serious
-     - Open. The output bank is to be simulated with package inductance before
-       the outline is frozen. The lowest drive that meets the output window is
-       chosen, and IOVDD and IOVSS pairs are added between outputs if needed.
-       The south side has one free slot, so added pairs lengthen the pad ring
-       but not the core.
-     - Output bank simulation with package inductance (not yet run). Output
-       window report at slow and fast (not yet run)
-     - Open
+     - The output bank was simulated in ngspice with 2 nH bond wires. With the
+       30 mA pads the window holds at both corners (push-out at most 0.13 ns),
+       so no IOVDD and IOVSS pair is added. The I/O ground bounces 0.23 V at
+       slow and 1.06 V at fast, mostly from the output stage's own current
+       while it switches, so a lower drive does not reduce it. The 16 mA pad
+       also meets the window, with 0.24 ns of settle margin at slow against
+       0.42 ns. The drive is chosen once the window report has run on the
+       routed chip.
+     - ``make sso`` (run record *Output bank switching with package
+       inductance*). Output window report at slow and fast (not yet run on a
+       routed chip)
+     - Open, drive choice
    * - S4
      - The first synthesis set the plan's unit estimates against the
        synthesized units. ``bp_core`` took 43,574 cells against 14,600. The

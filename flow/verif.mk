@@ -46,3 +46,37 @@ scan-sim-check-fails:
 	done
 
 CI_TARGETS += fourstate fourstate-check-fails
+
+.PHONY: sso sso-fails
+
+SSO := $(BUILD)/sso
+NGSPICE ?= ngspice
+
+# South output bank in ngspice with bond wires and board loads, at slow and fast, for each output drive
+sso:
+	@mkdir -p $(SSO)
+	$(PYTHON) sim/sso/sso_deck.py --out $(SSO)/bank
+	$(PYTHON) sim/sso/sso_run.py --out $(SSO)/bank --ngspice $(NGSPICE)
+	@$(PYTHON) sim/sso/sso_report.py --out $(SSO)/bank > $(SSO)/report.txt; status=$$?; cat $(SSO)/report.txt; exit $$status
+
+# The same bank with one IOVSS pad and 5 nH bond wires, which must miss, and its log cut short, which must be refused
+sso-fails:
+	@mkdir -p $(SSO)
+	@rm -rf $(SSO)/one_iovss $(SSO)/truncated
+	@$(PYTHON) sim/sso/sso_deck.py --out $(SSO)/one_iovss --case tests/cases/sso_one_iovss_5nH.toml \
+		&& $(PYTHON) sim/sso/sso_run.py --out $(SSO)/one_iovss --ngspice $(NGSPICE) \
+		|| { echo "sso-fails: the case with one IOVSS pad did not run"; exit 1; }
+	@$(PYTHON) sim/sso/sso_report.py --out $(SSO)/one_iovss > $(SSO)/one_iovss.txt 2>&1; status=$$?; \
+	grep '^sso_report: FAIL' $(SSO)/one_iovss.txt; \
+	if [ $$status -eq 0 ]; then echo "sso_report.py passed a bank with one IOVSS pad and 5 nH"; exit 1; fi; \
+	if ! grep -q '^sso_report: FAIL fast 30mA: settles' $(SSO)/one_iovss.txt; then \
+		echo "sso_report.py failed the case with one IOVSS pad for another reason"; exit 1; fi; \
+	echo "sso_report.py refused the bank with one IOVSS pad and 5 nH, as it must"
+	@cp -r $(SSO)/one_iovss $(SSO)/truncated
+	@awk '/ = /{count++} count < 300' $(SSO)/one_iovss/fast_30mA_bank.log > $(SSO)/truncated/fast_30mA_bank.log
+	@$(PYTHON) sim/sso/sso_report.py --out $(SSO)/truncated > $(SSO)/truncated.txt 2>&1; status=$$?; \
+	grep '^sso_report: FAIL' $(SSO)/truncated.txt; \
+	if [ $$status -eq 0 ]; then echo "sso_report.py passed a log cut short"; exit 1; fi; \
+	if ! grep -q 'measurements missing from the log' $(SSO)/truncated.txt; then \
+		echo "sso_report.py failed the log cut short for another reason"; exit 1; fi; \
+	echo "sso_report.py refused the log cut short, as it must"
