@@ -113,9 +113,10 @@ bp_core-clean:
 	rm -rf $(BP_CORE)/orfs $(BP_CORE)/stamps $(BP_CORE)/*.odb $(BP_CORE)/synth.v
 
 # Clock tree, with setup and hold repair against the propagated clock
-.PHONY: bp_core-cts bp_core-grt bp_core-route bp_core-route-eco bp_core-final bp_core-views
+.PHONY: bp_core-cts bp_core-grt bp_core-route-start bp_core-route bp_core-route-eco bp_core-final bp_core-views
 bp_core-cts: $(BP_CORE)/cts.odb
 bp_core-grt: $(BP_CORE)/grt.odb
+bp_core-route-start: $(BP_CORE)/route_start.odb
 bp_core-route: $(BP_CORE)/route.odb
 bp_core-route-eco: $(BP_CORE)/route_eco.odb
 bp_core-final: $(BP_CORE)/final.odb $(BP_CORE)/final.gds
@@ -151,9 +152,20 @@ bp_core-grt-report: $(BP_CORE)/grt.odb
 		RUN_LOG_NAME_STEM=5_1_grt_report)
 	@grep -E "^(worst slack|tns|grt standard)" $(BP_CORE)/logs/bp_core-grt-report.log
 
-# Detailed route and fill cells
-$(BP_CORE)/route.odb: $(BP_CORE)/grt.odb
-	$(call timed,bp_core-route,$(BP_CORE),$(BP_CORE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+# Detailed route in two stages: the router's first six iterations, saved, and the rest with antenna repair and fill cells
+BP_CORE_ROUTE_START_ITERATIONS := 6
+$(BP_CORE)/route_start.odb: $(BP_CORE)/grt.odb
+	$(call timed,bp_core-route-start,$(BP_CORE),$(BP_CORE_ORFS) do-5_2_route \
+		DETAILED_ROUTE_END_ITERATION=$(BP_CORE_ROUTE_START_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
+	@grep "Number of violations" $(BP_CORE)/logs/bp_core-route-start.log | tail -n 1
+	cp $(BP_CORE_RESULTS)/5_2_route.odb $@
+
+$(BP_CORE)/route.odb: $(BP_CORE)/route_start.odb $(BP_CORE_FLOW)/route_continue.tcl
+	cp $(BP_CORE)/route_start.odb $(BP_CORE_RESULTS)/5_2_route.odb
+	$(call timed,bp_core-route,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_continue.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_continue)
+	@grep "Number of violations" $(BP_CORE)/logs/bp_core-route.log | tail -n 1
+	$(call timed,bp_core-fill,$(BP_CORE),$(BP_CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(BP_CORE_RESULTS)/5_route.odb $@
 
 # Timing ECO on the routed database, from extracted parasitics
