@@ -246,7 +246,8 @@ of the plan but has not been produced yet.
        row (5,978). About 145 wires of each bank leave its channel at the
        mouth, more than a 60 um channel holds, so each channel is 80 um tall,
        each lane's pins are split over three openings and the north band has
-       rows only in the column (54).
+       rows only in the column (54, and 38 in run r16). Detailed routing
+       still converges slowly in the crossbar at the column's center.
      - Global route and congestion map of ``bp_core`` (runs r02, r03, r05,
-       r10, r12 and r14)
-     - Fixed at global route
+       r10, r12, r14 and r16). Detailed route (run r16, not ended)
+     - Fixed at global route, detailed route open

@@ -574,6 +574,14 @@ regions of the top (west strip, east strip, north band and south band). The top
 tree is balanced against the insertion delay in the timing view of
 ``bp_core``. The SRAM clock pins are balanced with the flip-flops.
 
+Inside ``bp_core`` the register tree is buffered every 400 um, and the 10 SRAM
+clock pins get a tree of their own that is balanced to the registers. Where the
+branches below a buffer are too short to need buffers of their own, the tree
+builder hangs 16 loads on it, past the kit's fanout limit of 8, so each such
+net is split over two buffers once the tree is built. With estimated wires the
+latest register is clocked 2.52 ns after the partition's pin at the slow
+corner, against 2.76 ns with a buffer every 200 um (run r16).
+
 Each camera clock has its own tree inside its lane region, and the capture
 registers are fixed beside their data pads, well within 150 um. ``out_clk`` is
 driven by an ``sg13g2_inv_4`` on the same leaf of the ``core_clk`` tree as the
@@ -1155,22 +1163,24 @@ Open decisions
 
 The following points are not settled yet.
 
-- The output bank has not been simulated with package inductance. Up to 28
-  outputs switch on one edge, and the south side has two IOVSS pads. The bank is
-  to be simulated before the outline is frozen, and the lowest output drive that
-  still meets the output window is chosen, which may change the output pad
-  type given in *BerthoudPass-HLA interface* (section Pins). IOVDD and IOVSS
-  pairs are added between the outputs if needed. The south side has one free
-  slot, so every added pair lengthens the pad ring, while the core keeps its
-  size.
+- The output drive is not chosen yet. A simulation of the south output bank
+  with 2 nH bond wires (``make sso``) found the window held at both corners with
+  the 30 mA pads, and with the 16 mA pads by a smaller settle margin (0.24 ns
+  against 0.42 ns at slow), with an I/O ground bounce of 0.23 V at slow and
+  1.06 V at fast for either. No IOVDD and IOVSS pair has to be added. The
+  lowest drive that meets the output window report on the routed chip will be
+  taken, which may change the output pad type given in *BerthoudPass-HLA
+  interface* (section Pins).
 - The slot manager's stream buffers are the main cause of the size overrun. A
   list structure with fewer cells, which keeps the pairing rules of
   *BerthoudPass-HLA interface* (section Pairing) and the four grants a cycle, is
   open.
-- ``bp_core`` misses setup at the slow corner by 0.345 ns on 4 endpoints of the
-  slot manager's four-way grant (see Results).
-- ``bp_core`` does not route yet (*Design review*, row S5). Global routing
-  leaves 73,279 tracks of overflow after the center column was widened.
+- ``bp_core`` misses setup by 0.336 ns and hold by 0.035 ns with global-route
+  parasitics (run r16). A timing ECO on the routed database follows the route.
+- ``bp_core`` is not routed in detail yet (*Design review*, row S5). Global
+  routing leaves 38 tracks of overflow, and the detailed router's last
+  violations lie on Metal2 in the crossbar at the center of the column, where
+  every lane and both read streams meet every bank (run r16).
 - The outline is derived again in every run, so it follows the top's netlist at
   ``LANE_FIFO_DEPTH`` 4 and ``bp_core``'s placed database until it is frozen
   with the RTL.

@@ -224,6 +224,17 @@ the DRC count of the detailed router.
      - 0 (router)
      - 13,630
      - 290,416
+   * - r16
+     - 0b7ee20
+     - ``bp_core``
+     - global route; detailed route stopped after 13 of 30 iterations
+     - -0.336 (global route, scan controls low)
+     - -7.800
+     - -0.035
+     - 38
+     - 298 after 13 iterations
+     - 58,464 (global route)
+     - 910,328
 
 Records
 -------
@@ -242,3 +253,7 @@ Records
 - `r13 top with hold repaired in shift mode <r13_top_shift_hold.rst>`_
 - `r14 bp_core with 80 um channels <r14_bp_core_channels.rst>`_
 - `r15 top around the taller bp_core <r15_top_taller_core.rst>`_
+- `r16 bp_core detailed route with antennas repaired at global route <r16_bp_core_route.rst>`_
+
+The output bank's switching was simulated outside the flow, in `Output bank
+switching with package inductance <sso_output_bank.rst>`_.
