@@ -227,12 +227,12 @@ the DRC count of the detailed router.
    * - r16
      - 0b7ee20
      - ``bp_core``
-     - global route; detailed route stopped after 13 of 30 iterations
+     - detailed route, first stage (7 iterations); a first attempt stopped after 13 of 30
      - -0.336 (global route, scan controls low)
      - -7.800
      - -0.035
      - 38
-     - 298 after 13 iterations
+     - 1,582 after the first stage; 298 after 13 iterations of the attempt
      - 58,464 (global route)
      - 910,328
 

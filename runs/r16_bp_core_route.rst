@@ -141,17 +141,47 @@ y 900 to 1,200 um, in the crossbar, as in run r14. The attempt was stopped
 after 13 iterations, 2.5 hours in, because the rest would not have ended
 within the working session and the router saves nothing until it ends.
 
-Detailed routing is therefore split into two stages. ``route_start.odb``
-holds the wires after the first six iterations, without antenna repair, and
-``flow/bp_core/route_continue.tcl`` carries on from them with up to 30 more
-iterations, antenna repair and fill cells.
+Detailed routing is therefore split into two stages. ``make
+bp_core-route-start`` runs the router's first seven iterations (an end
+iteration of 6, counted from 0) without antenna repair and saves the wires in
+``route_start.odb``. ``flow/bp_core/route_continue.tcl`` (``make
+bp_core-route``) carries on from them with up to 30 more iterations, antenna
+repair and fill cells. The first stage ran on eight threads, beside the trial
+below on six, in 86 minutes and gave the same counts as the first attempt,
+ending at 1,582 violations::
+
+    70479 53838 50562 8769 3591 2299 1582
+
+The second stage has not run.
 
 Most of the remaining violations are shorts and spacing between signal wires
 on Metal2 (410 of 480 after the tenth iteration), few involve the supply
 rails. The crossbar's cells sit at lower density than their neighbours, so
 these look like pin access among closely abutted crossbar cells rather than a
-shortage of tracks. Padding the crossbar's cells at detailed placement is the
-next trial; it was not run here.
+shortage of tracks.
 
-Not run: the route ECO, extraction, the final stage, the routed views and the
+A trial padded the crossbar's 13,830 cells by one site on each side at
+detailed placement and ran the same stages from there. It gave 48 tracks of
+overflow, setup -0.543 ns and hold -0.077 ns at global route, and after the
+first three detailed-route iterations about the same counts as without the
+padding. It was stopped there, so its effect on the later iterations, where
+the crossbar's violations remain, is not known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+   * - r16
+     - 70,479
+     - 53,838
+     - 50,562
+   * - Crossbar cells padded
+     - 71,260
+     - 53,040
+     - 50,884
+
+Not run: the continued detailed route, the route ECO, extraction, the final stage, the routed views and the
 sign-off of ``bp_core``, and with them the top on routed views.

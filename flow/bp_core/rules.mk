@@ -152,7 +152,8 @@ bp_core-grt-report: $(BP_CORE)/grt.odb
 		RUN_LOG_NAME_STEM=5_1_grt_report)
 	@grep -E "^(worst slack|tns|grt standard)" $(BP_CORE)/logs/bp_core-grt-report.log
 
-# Detailed route in two stages: the router's first six iterations, saved, and the rest with antenna repair and fill cells
+# Detailed route in two stages: the router's first seven iterations (an end iteration of 6 counts from 0), saved, and
+# the rest with antenna repair and fill cells
 BP_CORE_ROUTE_START_ITERATIONS := 6
 $(BP_CORE)/route_start.odb: $(BP_CORE)/grt.odb
 	$(call timed,bp_core-route-start,$(BP_CORE),$(BP_CORE_ORFS) do-5_2_route \

@@ -65,8 +65,9 @@ Open:
   iterations and was then stopped, since the rest would not have ended within
   the working session; the remaining violations are on Metal2 in the crossbar
   at the center of the column, where every lane and both read streams meet
-  every bank. The first six iterations are now a stage of their own
-  (`make bp_core-route-start`), so that the rest can continue from them. With
+  every bank. The first seven iterations are now a stage of their own
+  (`make bp_core-route-start`, 1,582 violations after 86 minutes), and the
+  rest continues from its wires (`make bp_core-route`), which has not run. With
   global-route parasitics setup
   misses by 0.336 ns and hold by 0.035 ns. A timing ECO on the routed database
   (`flow/bp_core/route_eco.tcl`, ahead of the final stage) is written but has
@@ -126,7 +127,7 @@ counting the steps that passed and failed, in about 15 minutes on 15 cores.
 | --- | --- |
 | `make bp_core-place`, `make berthoudpass-place` | flow of one level through placement |
 | `make bp_core-grt` | `bp_core` through its clock tree, global route and antenna repair (`make bp_core-grt-report`: its slack and size) |
-| `make bp_core-route-start`, `make bp_core-route` | `bp_core`'s first six detailed-route iterations, then the rest with antenna repair and fill cells |
+| `make bp_core-route-start`, `make bp_core-route` | `bp_core`'s first seven detailed-route iterations, then the rest with antenna repair and fill cells |
 | `make berthoudpass-gds` | the top to a filled GDS with seal ring (`BP_CORE_DIR` names `bp_core`'s views) |
 | `make signoff` | both levels to GDS, both sign-off runs, and the project's own simulations and reports |
 | `make reports` | constraint check, lanes and output window, flat timing, `core_clk` tree, IR drop, routed signal layers |
