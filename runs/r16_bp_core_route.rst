@@ -162,10 +162,11 @@ shortage of tracks.
 
 A trial padded the crossbar's 13,830 cells by one site on each side at
 detailed placement and ran the same stages from there. It gave 48 tracks of
-overflow, setup -0.543 ns and hold -0.077 ns at global route, and after the
-first three detailed-route iterations about the same counts as without the
-padding. It was stopped there, so its effect on the later iterations, where
-the crossbar's violations remain, is not known.
+overflow, setup -0.543 ns and hold -0.077 ns at global route, about the same
+counts as without the padding after the first three detailed-route
+iterations, and 12% fewer after the fourth. It was stopped there, so its
+effect on the later iterations, where the crossbar's violations remain, is not
+known.
 
 .. list-table::
    :header-rows: 1
@@ -174,14 +175,17 @@ the crossbar's violations remain, is not known.
      - 0
      - 1
      - 2
+     - 3
    * - r16
      - 70,479
      - 53,838
      - 50,562
+     - 8,769
    * - Crossbar cells padded
      - 71,260
      - 53,040
      - 50,884
+     - 7,740
 
 Not run: the continued detailed route, the route ECO, extraction, the final stage, the routed views and the
 sign-off of ``bp_core``, and with them the top on routed views.
