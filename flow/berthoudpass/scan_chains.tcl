@@ -51,8 +51,13 @@ dict for {domain insts} $domains {
   puts "scan_chains: [llength $insts] flip-flops on [join $domain { }]"
 }
 
-# Chain k shifts lane k's pixel flip-flops, then its share of core_clk ones.
-# Chain 0 starts with the SPI flip-flops, falling edge first.
+# Chain k shifts its share of core_clk flip-flops, then lane k's pixel
+# flip-flops, so that scan_in[k] reaches a core_clk flip-flop first, which the
+# functional mode times against core_clk itself. A chain that started in a
+# pixel domain took its scan input through the 10 ns crossing bound, which the
+# shift-mode hold delays on that input overran (run r15). Chain 0 starts with
+# the SPI flip-flops, falling edge first, since a falling-edge flip-flop after
+# a rising-edge one on the chain would take its data in the same cycle.
 set core_flops [snake [concat {*}[lmap key [dict keys $domains] {
   expr { [lindex $key 0] eq "u_pad_core_clk" ? [dict get $domains $key] : {} }
 }]]]
@@ -75,7 +80,8 @@ set target [expr { int(ceil($total / 4.0)) }]
 set start 0
 for { set chain 0 } { $chain < 4 } { incr chain } {
   set share [expr { $chain == 3 ? [llength $core_flops] - $start : max(0, $target - [lindex $lengths $chain]) }]
-  dict lappend segments $chain [lrange $core_flops $start [expr { $start + $share - 1 }]]
+  set list [dict get $segments $chain]
+  dict set segments $chain [linsert $list [expr { [llength $list] - 1 }] [lrange $core_flops $start [expr { $start + $share - 1 }]]]
   incr start $share
 }
 if { $start != [llength $core_flops] } {
