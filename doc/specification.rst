@@ -606,7 +606,13 @@ Test
 Four scan chains run from ``scan_in[k]`` through the flip-flops of the top and
 then through chain ``k`` of ``bp_core`` to ``scan_out[k]``. They hold 5,949
 flip-flops of ``bp_core`` and 3,614 of the top at ``LANE_FIFO_DEPTH`` 8, after
-synthesis, which is about 2,400 a chain. Where a chain passes from one clock tree to
+synthesis, which is about 2,400 a chain. At the top, chain ``k`` takes its
+share of the ``core_clk`` flip-flops first and then lane ``k``'s pixel
+flip-flops; chain 0 starts with the SPI flip-flops, those on the falling edge
+first. So each scan input other than ``scan_in[0]`` enters a ``core_clk``
+flip-flop, which the functional mode times against ``core_clk`` itself, and not
+a pixel-domain one behind the 10 ns crossing bound, which the shift-mode hold
+delays on the scan inputs overran in run r15. Where a chain passes from one clock tree to
 another, a lock-up latch is inserted. No chain ends on the first stage of a
 synchronizer. Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with
 the test enable on ``scan_en``.

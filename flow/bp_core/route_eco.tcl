@@ -4,6 +4,13 @@
 # after that repair moved the clock wires to the SRAMs enough to undo part of it.
 # This round repairs setup and hold on extracted parasitics, moves only new and
 # resized cells, and routes again only the nets whose pins changed or moved.
+#
+# The global router's incremental mode cannot serve here: the routes it rebuilds
+# from the guides in a detailed-routed database do not reach every pin
+# (RSZ-0074), and its closing pass stops on the overflow this partition keeps.
+# So the nets that the repair changes are estimated from placement, and after
+# it the whole design is routed globally again for the guides that detailed
+# routing reads; the nets that kept their wires keep them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -26,6 +33,7 @@ proc report_eco_slack { label } {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
+estimate_parasitics -placement
 extract_routed
 report_eco_slack before
 report_checks -path_delay max -format end -group_path_count 10
@@ -39,7 +47,6 @@ foreach inst [$block getInsts] {
 
 # Repair setup with the scan controls held low, then hold with them free
 remove_fillers
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
@@ -86,8 +93,11 @@ foreach net [dict values $touched] {
 }
 puts "route eco: [dict size $touched] nets routed again"
 
-# Route the touched nets, then fill and connect the supplies
-global_route -end_incremental -allow_congestion
+# Route globally again for the guides, then route the touched nets in detail,
+# then fill and connect the supplies
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
