@@ -216,12 +216,19 @@ berthoudpass-pad-pairs:
 	$(PYTHON) $(BERTHOUDPASS_FLOW)/pad_pairs_report.py $$(ls $(BERTHOUDPASS)/pad_pairs/drc/pad_pairs_pad_pairs_*.lyrdb) \
 		$(BERTHOUDPASS)/pad_pairs/pad_pairs.txt
 
-# Typical view of bp_core for sign-off, which bp_core's abstract leaves out
+# Typical view of bp_core for sign-off: the routed views' own where BP_CORE_DIR has one, else written from the
+# placed database, since the placed abstract leaves it out
+ifneq ($(wildcard $(BP_CORE_DIR)/bp_core_typ.lib),)
+$(BERTHOUDPASS)/views/bp_core_typ.lib: $(BP_CORE_DIR)/bp_core_typ.lib
+	@mkdir -p $(@D)
+	cp $< $@
+else
 $(BERTHOUDPASS)/views/bp_core_typ.lib: $(BP_CORE_DIR)/place.odb flow/common/abstract.tcl \
 		$(BUILD)/views/$(SRAM)_typ_1p20V_25C.lib
 	@mkdir -p $(@D)
 	$(call timed,berthoudpass-core-typical,$(BERTHOUDPASS),CORNER=typ DB=$(abspath $<) OUT=$(abspath $(@D)) \
 		BP_CORE_SDC=$(abspath constraints/bp_core_func.sdc) $(OPENROAD) -threads $(THREADS) -exit flow/common/abstract.tcl)
+endif
 
 # Floorplan targets, and a wrong targets file that the check must refuse
 berthoudpass-check: $(BERTHOUDPASS)/place.odb

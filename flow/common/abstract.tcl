@@ -3,11 +3,17 @@
 # Leave drivers out and the scan controls free, so that every port gets its arcs and no arc carries a driver
 set ::timing_model_view 1
 set ::env(SCAN_CONTROLS_FREE) 1
+# A routed partition has its clock tree: propagate it, so that the view gives the tree's insertion and the port
+# budgets count from the registers' mean clock arrival
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 source [file dirname [info script]]/../bp_core/setup.tcl
 read_sdc $::env(BP_CORE_SDC)
 
 # Take the routed partition's extracted wires where they exist, else estimate them from placement
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+if {$routed} {
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
