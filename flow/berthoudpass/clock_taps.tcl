@@ -60,8 +60,119 @@ proc add_clock_taps { } {
     puts [format "clock_taps: %-5s %4d sinks, tap at %.1f %.1f" $region [llength $sinks] \
       [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
   }
+  add_clock_trunk $root [$pad findITerm p2c] [lmap region [dict keys $regions] { $block findInst core_clk_tap_$region }]
   global_connect
   detailed_placement
+}
+
+# Drive the taps from the pad through lines of buffers that run round bp_core.
+# Left to the tree builder, the pad's net went first to a root buffer at the
+# centroid of the taps, over bp_core, and back out to each tap: bp_core's own
+# tap, 800 um from the pad, was reached 2.0 ns after the pad at the slow corner
+# (run r15). Here a buffer beside the pad drives a trunk down to the channel
+# between bp_core and the keep-out, and a line of its own runs from there to
+# each tap, along that channel, down the west or the east strip and along the
+# south strip, whichever way is shorter, with a buffer every 400 um.
+proc add_clock_trunk { root pad_pin taps } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set step [expr { 400 * $dbu }]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set core [$block getCoreArea]
+  set partition [[$block findInst u_core] getBBox]
+
+  # Channels round bp_core: halfway to the core's edge, and 50 um above bp_core on the north side, below the keep-out
+  set north_y [expr { [$partition yMax] + 50 * $dbu }]
+  set west_x [expr { ([$core xMin] + [$partition xMin]) / 2 }]
+  set east_x [expr { ([$core xMax] + [$partition xMax]) / 2 }]
+  set south_y [expr { ([$core yMin] + [$partition yMin]) / 2 }]
+
+  # The trunk starts at the core's edge below the pad
+  lassign [$pad_pin getAvgXY] found pad_x pad_y
+  set start_x [expr { min(max($pad_x, [$core xMin]), [$core xMax]) }]
+  set start_y [expr { min(max($pad_y, [$core yMin]), [$core yMax]) }]
+
+  set count 0
+  set feed [clock_line $root [list [list $start_x $start_y]] $step $master core_clk_root count 1 0]
+  set feed [clock_line $feed [list [list $start_x $start_y] [list $start_x $north_y]] $step $master core_clk_trunk count 0 1]
+
+  foreach tap $taps {
+    lassign [$tap getLocation] tap_x tap_y
+    set name [string range [$tap getName] [string length core_clk_tap_] end]
+    if { $tap_y >= [$partition yMax] } {
+      # North of bp_core: along the channel, then up or down to the tap
+      set points [list [list $start_x $north_y] [list $tap_x $north_y] [list $tap_x $tap_y]]
+    } else {
+      # Round bp_core by the nearer strip, then along the south strip where the tap lies below bp_core
+      set routes {}
+      foreach side_x [list $west_x $east_x] {
+        set points [list [list $start_x $north_y] [list $side_x $north_y]]
+        if { $tap_y < [$partition yMin] } {
+          lappend points [list $side_x $south_y] [list $tap_x $south_y] [list $tap_x $tap_y]
+        } else {
+          lappend points [list $side_x $tap_y] [list $tap_x $tap_y]
+        }
+        lappend routes [list [path_length $points] $points]
+      }
+      set points [lindex [lsort -integer -index 0 $routes] 0 1]
+    }
+    [$tap findITerm A] disconnect
+    set line_feed [clock_line $feed $points $step $master core_clk_line_$name count 1 0]
+    [$tap findITerm A] connect $line_feed
+    puts [format "clock_taps: line to %-5s %5.0f um, %s" $name [expr { [path_length $points] / double($dbu) }] \
+      [join [lmap point $points { format "(%.0f %.0f)" [expr { [lindex $point 0] / double($dbu) }] [expr { [lindex $point 1] / double($dbu) }] }] " "]]
+  }
+  puts "clock_taps: $count trunk and line buffers"
+}
+
+proc path_length { points } {
+  set length 0
+  for { set index 1 } { $index < [llength $points] } { incr index } {
+    lassign [lindex $points [expr { $index - 1 }]] x1 y1
+    lassign [lindex $points $index] x2 y2
+    incr length [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
+  }
+  return $length
+}
+
+# Buffers from net feed along the points: one at the start if asked, then one every step of the path, and one at
+# its end if asked. Returns the last buffer's output net.
+proc clock_line { feed points step master prefix count_var at_start at_end } {
+  upvar $count_var count
+  set block [ord::get_db_block]
+  set places {}
+  if { $at_start } {
+    lappend places [lindex $points 0]
+  }
+  set done 0
+  for { set index 1 } { $index < [llength $points] } { incr index } {
+    lassign [lindex $points [expr { $index - 1 }]] x1 y1
+    lassign [lindex $points $index] x2 y2
+    set length [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
+    # Distance along the path of the next buffer, counted from this segment's start
+    for { set at [expr { $step - $done % $step }] } { $at < $length } { incr at $step } {
+      set fraction [expr { double($at) / $length }]
+      lappend places [list [expr { round($x1 + ($x2 - $x1) * $fraction) }] [expr { round($y1 + ($y2 - $y1) * $fraction) }]]
+    }
+    incr done $length
+  }
+  if { $at_end } {
+    lappend places [lindex $points end]
+  }
+  set index 0
+  foreach place $places {
+    set name ${prefix}_[incr index]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    set feed $net
+    incr count
+  }
+  return $feed
 }
 
 # Insertion delay that a Liberty view gives its clock pin
