@@ -574,6 +574,20 @@ regions of the top (west strip, east strip, north band and south band). The top
 tree is balanced against the insertion delay in the timing view of
 ``bp_core``. The SRAM clock pins are balanced with the flip-flops.
 
+At the top, each region and ``bp_core``'s pin get a tap buffer, and the taps
+are reached from the pad by lines of ``sg13g2_buf_16`` of their own, a buffer
+every 400 um: one buffer beside the pad, a trunk down to the channel between
+``bp_core`` and the keep-out, and from there a line to each tap along that
+channel, down the west or the east strip and along the south strip, whichever
+way is shorter. The tree builder then builds the tree below each tap, and the
+early taps are delayed to the latest region, ``bp_core`` counted with its pin's
+arrival plus its view's insertion. Left to the tree builder, the pad's net went
+first to a root at the taps' centroid, over ``bp_core``, and back out, and
+``bp_core``'s pin was reached 2.43 ns after the pad at the slow corner; with
+the lines it is reached after 1.27 ns, and the top's registers after 2.51 to
+3.67 ns instead of 3.10 to 4.37 ns (placed views of ``bp_core``, global route,
+estimated wires).
+
 Inside ``bp_core`` the register tree is buffered every 400 um, and the 10 SRAM
 clock pins get a tree of their own that is balanced to the registers. Where the
 branches below a buffer are too short to need buffers of their own, the tree

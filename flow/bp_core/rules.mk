@@ -161,25 +161,54 @@ $(BP_CORE)/route_start.odb: $(BP_CORE)/grt.odb
 	@grep "Number of violations" $(BP_CORE)/logs/bp_core-route-start.log | tail -n 1
 	cp $(BP_CORE_RESULTS)/5_2_route.odb $@
 
-$(BP_CORE)/route.odb: $(BP_CORE)/route_start.odb $(BP_CORE_FLOW)/route_continue.tcl
+# Then rounds of nine iterations, each a session of its own (route_round.tcl), until none is left, a round removes
+# less than a tenth of what it began with, or BP_CORE_ROUTE_ROUNDS have run; then antenna repair and fill cells
+BP_CORE_ROUTE_ROUNDS ?= 8
+$(BP_CORE)/route.odb: $(BP_CORE)/route_start.odb $(BP_CORE_FLOW)/route_round.tcl $(BP_CORE_FLOW)/route_antennas.tcl
 	cp $(BP_CORE)/route_start.odb $(BP_CORE_RESULTS)/5_2_route.odb
-	$(call timed,bp_core-route,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_continue.tcl \
-		RUN_LOG_NAME_STEM=5_2_route_continue)
-	@grep "Number of violations" $(BP_CORE)/logs/bp_core-route.log | tail -n 1
+	@before=""; for round in $$(seq 1 $(BP_CORE_ROUTE_ROUNDS)); do \
+		$(MAKE) --no-print-directory bp_core-route-round ROUND=$$round || exit 1; \
+		after=$$(sed -n 's/^route_round: \([0-9]*\) violations$$/\1/p' $(BP_CORE)/logs/bp_core-route-round-$$round.log); \
+		if [ -z "$$after" ]; then echo "bp_core-route: round $$round gave no violation count"; exit 1; fi; \
+		echo "bp_core-route: round $$round left $$after violations"; \
+		if [ $$after -eq 0 ]; then break; fi; \
+		if [ -n "$$before" ] && [ $$(( (before - after) * 10 )) -lt $$before ]; then break; fi; \
+		before=$$after; \
+	done
+	$(call timed,bp_core-route-antennas,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_antennas.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_antennas)
+	@grep "^route_antennas" $(BP_CORE)/logs/bp_core-route-antennas.log
 	$(call timed,bp_core-fill,$(BP_CORE),$(BP_CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(BP_CORE_RESULTS)/5_route.odb $@
 
-# Timing ECO on the routed database, from extracted parasitics
-$(BP_CORE)/route_eco.odb: $(BP_CORE)/route.odb $(BP_CORE_FLOW)/route_eco.tcl $(BP_CORE_FLOW)/snap.tcl
+# One round on the database in the work folder, which the rule above calls
+.PHONY: bp_core-route-round
+bp_core-route-round:
+	$(call timed,bp_core-route-round-$(ROUND),$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_round.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_round_$(ROUND))
+
+# Timing ECO on the routed database, from extracted parasitics: repair with the wires off in memory, carry the
+# changes into the routed database, route them (route_eco_repair.tcl explains the three sessions)
+$(BP_CORE)/route_eco.odb: $(BP_CORE)/route.odb $(BP_CORE_FLOW)/route_eco_repair.tcl $(BP_CORE_FLOW)/route_eco_apply.py \
+		$(BP_CORE_FLOW)/route_eco_route.tcl $(BP_CORE_FLOW)/snap.tcl
 	cp $(BP_CORE)/route.odb $(BP_CORE_RESULTS)/5_route.odb
-	$(call timed,bp_core-route-eco,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco.tcl \
+	$(call timed,bp_core-route-eco-repair,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_repair.tcl \
+		RUN_LOG_NAME_STEM=5_4_route_eco_repair)
+	$(call timed,bp_core-route-eco-apply,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_apply.py \
+		RUN_LOG_NAME_STEM=5_4_route_eco_apply)
+	$(call timed,bp_core-route-eco,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_route.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco)
-	@grep -E "^route eco|Number of violations" $(BP_CORE)/logs/bp_core-route-eco.log | tail -n 4
+	@grep -hE "^route eco|^route_eco_apply" $(BP_CORE)/logs/bp_core-route-eco-repair.log $(BP_CORE)/logs/bp_core-route-eco-apply.log \
+		$(BP_CORE)/logs/bp_core-route-eco.log
+	@grep "Number of violations" $(BP_CORE)/logs/bp_core-route-eco.log | tail -n 1
 	cp $(BP_CORE_RESULTS)/5_route.odb $@
 
 # Extraction, final reports and the GDS with the SRAMs merged
-$(BP_CORE)/final.odb $(BP_CORE)/final.gds &: $(BP_CORE)/route_eco.odb
-	cp $(BP_CORE)/route_eco.odb $(BP_CORE_RESULTS)/5_route.odb
+# BP_CORE_ROUTE_ECO=0 takes the routed database without the timing ECO
+BP_CORE_ROUTE_ECO ?= 1
+BP_CORE_ROUTED := $(BP_CORE)/$(if $(filter 1,$(BP_CORE_ROUTE_ECO)),route_eco,route).odb
+$(BP_CORE)/final.odb $(BP_CORE)/final.gds &: $(BP_CORE_ROUTED)
+	cp $(BP_CORE_ROUTED) $(BP_CORE_RESULTS)/5_route.odb
 	$(call timed,bp_core-finish,$(BP_CORE),$(BP_CORE_ORFS) do-finish do-gds)
 	cp $(BP_CORE_RESULTS)/6_final.odb $(BP_CORE)/final.odb
 	cp $(BP_CORE_RESULTS)/6_final.gds $(BP_CORE)/final.gds

@@ -1,0 +1,90 @@
+# Core partition timing ECO on the routed database, first session: repair
+#
+# Global routing is repaired on its own estimates, and routing the design again
+# after that repair moved the clock wires to the SRAMs enough to undo part of it.
+# The ECO repairs setup and hold on extracted parasitics, moves only new and
+# resized cells, and routes again only the nets whose pins changed or moved.
+#
+# On the routed database itself the repair cannot run here: with the wires in
+# place, resizing crashed in the global router's database callback
+# (grt::GlobalRouter::addDirtyNet), and after the router's incremental start it
+# failed on RSZ-0074, since the routes it rebuilds from the guides do not reach
+# every pin. So this session extracts the routed wires, takes every signal wire
+# and guide off in memory, reads the extracted parasitics back (nets that the
+# repair changes are then estimated from placement), repairs, and writes the
+# repaired placement. route_eco_apply.py carries the changes into the routed
+# database, and route_eco_route.tcl routes them.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Report slack with the scan controls held low, as sign-off's functional mode does
+proc report_eco_slack { label } {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  puts [format "route eco %s: setup %.3f ns, tns %.3f ns, hold %.3f ns" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# Extract the routed wires
+set spef $::env(RESULTS_DIR)/5_route_eco_before.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+report_eco_slack before
+report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
+
+# Take the signal wires and guides off, and read the extracted parasitics back
+set taken 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+  $net clearGuides
+}
+puts "route eco: wires taken off $taken nets in this session"
+estimate_parasitics -placement
+read_spef $spef
+report_eco_slack "before, wires off"
+
+# Note every cell's place and master, to find what the repair touched
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair setup with the scan controls held low, then hold with them free
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.05 -verbose
+report_eco_slack "repaired, placement estimates on the changed nets"
+
+# Move only new and resized cells
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+source [file dirname [info script]]/snap.tcl
+snap_cells_off_srams
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_route_eco_placed.odb
