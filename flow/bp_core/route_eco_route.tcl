@@ -21,8 +21,10 @@ proc report_eco_slack { label } {
 source $::env(FASTROUTE_TCL)
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+# Nine iterations, as a round of the routing stage (route_round.tcl)
+set iterations [expr {[info exists ::env(ROUTE_ROUND_ITERATIONS)] ? $::env(ROUTE_ROUND_ITERATIONS) : 8}]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  -droute_end_iter $iterations -verbose 1]
 detailed_route {*}$route_args
 
 # Repair the antennas that the rerouted nets broke, once
