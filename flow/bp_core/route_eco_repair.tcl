@@ -55,6 +55,11 @@ estimate_parasitics -placement
 read_spef $spef
 report_eco_slack "before, wires off"
 
+# Remove the tie cells that scan insertion left on the scan outputs' former nets, in databases placed before the
+# placement hook did so
+source [file dirname [info script]]/scan_ports.tcl
+remove_stale_scan_out_ties
+
 # Note every cell's place and master, to find what the repair touched
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -46,7 +46,7 @@ $(BP_CORE)/floorplan.odb: $(BP_CORE)/stamps/floorplan $(BP_CORE)/synth.odb
 $(BP_CORE)/stamps/place: $(BP_CORE)/stamps/floorplan FORCE
 	$(call content_stamp,$< $(BP_CORE_FLOW)/config.mk $(BP_CORE_FLOW)/pins.tcl $(BP_CORE_FLOW)/channels.tcl $(BP_CORE_FLOW)/snap.tcl \
 		$(BP_CORE_FLOW)/hooks/post_global_place.tcl \
-		$(BP_CORE_FLOW)/hooks/post_global_place_skip_io.tcl $(BP_CORE_FLOW)/hooks/pre_detail_place.tcl \
+		$(BP_CORE_FLOW)/hooks/post_global_place_skip_io.tcl $(BP_CORE_FLOW)/scan_ports.tcl $(BP_CORE_FLOW)/hooks/pre_detail_place.tcl \
 		$(BP_CORE_FLOW)/hooks/post_detail_place.tcl flow/common/rebuffer.tcl)
 
 $(BP_CORE)/place.odb: $(BP_CORE)/stamps/place $(BP_CORE)/floorplan.odb
@@ -161,19 +161,19 @@ $(BP_CORE)/route_start.odb: $(BP_CORE)/grt.odb
 	@grep "Number of violations" $(BP_CORE)/logs/bp_core-route-start.log | tail -n 1
 	cp $(BP_CORE_RESULTS)/5_2_route.odb $@
 
-# Then rounds of nine iterations, each a session of its own (route_round.tcl), until none is left, a round removes
-# less than a tenth of what it began with, or BP_CORE_ROUTE_ROUNDS have run; then antenna repair and fill cells
-BP_CORE_ROUTE_ROUNDS ?= 8
+# Then the router's later passes, from pass 7, in rounds of BP_CORE_ROUTE_ROUND_PASSES, each a session of its own
+# (route_round.tcl), until none is left or pass 64 has run; then antenna repair and fill cells
+BP_CORE_ROUTE_ROUND_PASSES ?= 4
 $(BP_CORE)/route.odb: $(BP_CORE)/route_start.odb $(BP_CORE_FLOW)/route_round.tcl $(BP_CORE_FLOW)/route_antennas.tcl
 	cp $(BP_CORE)/route_start.odb $(BP_CORE_RESULTS)/5_2_route.odb
-	@before=""; for round in $$(seq 1 $(BP_CORE_ROUTE_ROUNDS)); do \
-		$(MAKE) --no-print-directory bp_core-route-round ROUND=$$round || exit 1; \
+	@from=7; round=1; while [ $$from -le 64 ]; do \
+		to=$$(( from + $(BP_CORE_ROUTE_ROUND_PASSES) - 1 )); if [ $$to -gt 64 ]; then to=64; fi; \
+		$(MAKE) --no-print-directory bp_core-route-round ROUND=$$round ROUTE_FROM=$$from ROUTE_TO=$$to || exit 1; \
 		after=$$(sed -n 's/^route_round: \([0-9]*\) violations$$/\1/p' $(BP_CORE)/logs/bp_core-route-round-$$round.log); \
 		if [ -z "$$after" ]; then echo "bp_core-route: round $$round gave no violation count"; exit 1; fi; \
-		echo "bp_core-route: round $$round left $$after violations"; \
+		echo "bp_core-route: passes $$from to $$to left $$after violations"; \
 		if [ $$after -eq 0 ]; then break; fi; \
-		if [ -n "$$before" ] && [ $$(( (before - after) * 10 )) -lt $$before ]; then break; fi; \
-		before=$$after; \
+		from=$$(( to + 1 )); round=$$(( round + 1 )); \
 	done
 	$(call timed,bp_core-route-antennas,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_antennas.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_antennas)
@@ -181,16 +181,16 @@ $(BP_CORE)/route.odb: $(BP_CORE)/route_start.odb $(BP_CORE_FLOW)/route_round.tcl
 	$(call timed,bp_core-fill,$(BP_CORE),$(BP_CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(BP_CORE_RESULTS)/5_route.odb $@
 
-# One round on the database in the work folder, which the rule above calls
+# One round of passes on the database in the work folder, which the rule above calls
 .PHONY: bp_core-route-round
 bp_core-route-round:
 	$(call timed,bp_core-route-round-$(ROUND),$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_round.tcl \
-		RUN_LOG_NAME_STEM=5_2_route_round_$(ROUND))
+		RUN_LOG_NAME_STEM=5_2_route_round_$(ROUND) ROUTE_FROM=$(ROUTE_FROM) ROUTE_TO=$(ROUTE_TO))
 
 # Timing ECO on the routed database, from extracted parasitics: repair with the wires off in memory, carry the
 # changes into the routed database, route them (route_eco_repair.tcl explains the three sessions)
 $(BP_CORE)/route_eco.odb: $(BP_CORE)/route.odb $(BP_CORE_FLOW)/route_eco_repair.tcl $(BP_CORE_FLOW)/route_eco_apply.py \
-		$(BP_CORE_FLOW)/route_eco_route.tcl $(BP_CORE_FLOW)/snap.tcl
+		$(BP_CORE_FLOW)/route_eco_route.tcl $(BP_CORE_FLOW)/snap.tcl $(BP_CORE_FLOW)/scan_ports.tcl
 	cp $(BP_CORE)/route.odb $(BP_CORE_RESULTS)/5_route.odb
 	$(call timed,bp_core-route-eco-repair,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_repair.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco_repair)
@@ -198,9 +198,12 @@ $(BP_CORE)/route_eco.odb: $(BP_CORE)/route.odb $(BP_CORE_FLOW)/route_eco_repair.
 		RUN_LOG_NAME_STEM=5_4_route_eco_apply)
 	$(call timed,bp_core-route-eco,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_route.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco)
-	@grep -hE "^route eco|^route_eco_apply" $(BP_CORE)/logs/bp_core-route-eco-repair.log $(BP_CORE)/logs/bp_core-route-eco-apply.log \
-		$(BP_CORE)/logs/bp_core-route-eco.log
+	@grep -hE "^route eco|^route_eco_apply" $(BP_CORE)/logs/bp_core-route-eco-repair.log $(BP_CORE)/logs/bp_core-route-eco-apply.log
 	@grep "Number of violations" $(BP_CORE)/logs/bp_core-route-eco.log | tail -n 1
+	$(call timed,bp_core-route-eco-antennas,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_antennas.tcl \
+		RUN_LOG_NAME_STEM=5_4_route_eco_antennas)
+	@grep "^route_antennas" $(BP_CORE)/logs/bp_core-route-eco-antennas.log
+	$(call timed,bp_core-route-eco-fill,$(BP_CORE),$(BP_CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(BP_CORE_RESULTS)/5_route.odb $@
 
 # Extraction, final reports and the GDS with the SRAMs merged

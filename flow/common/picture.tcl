@@ -6,10 +6,13 @@ set out [open $::env(BOXES) w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDbUnitsPerMicron]"
 
-# Write each instance under its first level of hierarchy
+# Write each instance under its first level of hierarchy, fill cells left out
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set master [$inst getMaster]
+  if {[string match sg13g2_fill_* [$master getName]]} {
+    continue
+  }
   if {[$master isBlock]} {
     set group macro
   } elseif {[regexp {^([^/]+)/} [string map {"\\" ""} [$inst getName]] -> top]} {

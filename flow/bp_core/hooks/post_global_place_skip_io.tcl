@@ -5,6 +5,8 @@
 set_dft_config -max_chains 4 -clock_mixing clock_mix \
   -scan_enable_name_pattern scan_en -scan_in_name_pattern "scan_in\[{}\]" -scan_out_name_pattern "scan_out\[{}\]"
 execute_dft_plan
+source [file dirname [info script]]/../scan_ports.tcl
+remove_stale_scan_out_ties
 
 # Report each chain's ends
 set block [ord::get_db_block]

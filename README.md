@@ -127,7 +127,7 @@ counting the steps that passed and failed, in about 15 minutes on 15 cores.
 | --- | --- |
 | `make bp_core-place`, `make berthoudpass-place` | flow of one level through placement |
 | `make bp_core-grt` | `bp_core` through its clock tree, global route and antenna repair (`make bp_core-grt-report`: its slack and size) |
-| `make bp_core-route-start`, `make bp_core-route` | `bp_core`'s first seven detailed-route iterations, then rounds of nine in sessions of their own (`BP_CORE_ROUTE_ROUNDS`, at most 8), antenna repair and fill cells |
+| `make bp_core-route-start`, `make bp_core-route` | `bp_core`'s first seven detailed-route passes, then the router's later passes in rounds of four, each a session of its own (`route_round.tcl`), antenna repair and fill cells |
 | `make bp_core-route-eco` | timing ECO on `bp_core`'s routed database: repair on extracted parasitics, the changes carried into the routed database, and routed (`BP_CORE_ROUTE_ECO=0` makes the final stage skip it) |
 | `make berthoudpass-gds` | the top to a filled GDS with seal ring (`BP_CORE_DIR` names `bp_core`'s views) |
 | `make signoff` | both levels to GDS, both sign-off runs, and the project's own simulations and reports |
