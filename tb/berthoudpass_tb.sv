@@ -923,11 +923,16 @@ module berthoudpass_tb;
     note($sformatf("test %s, seed %0d", test_name, seed));
 
     // Run the clocks with rst_n high first, so that the reset synchronizers load ones and every
-    // asynchronous reset then sees a falling edge, whatever the registers start at
+    // asynchronous reset then sees a falling edge, whatever the registers start at. The design's
+    // assertions stay off until reset has been applied, since before it the registers hold their
+    // random start values: a gate-level bp_core started from some of them made lane 3 pop its
+    // FIFO at 5 ns with a read pointer that was no Gray step.
+    $assertoff;
     #100;
     rst_n = 0;
     model.reset_asserted();
     #200;
+    $asserton;
     release_reset();
     #200;
 

@@ -43,13 +43,22 @@ merged.dbu = layout.dbu
 merged_chip = merged.create_cell(design)
 merged_chip.copy_tree(chip)
 
-# Every cell must have a layout, except bp_core while its own GDS is missing
+# Cells that a library's own GDS leaves empty: the kit's SRAM layout holds eight BITKIT cells with no shapes
+kit_empty = set()
+for source in libraries.split():
+    library = pya.Layout()
+    library.read(source)
+    kit_empty |= {cell.name for cell in library.each_cell() if cell.is_empty()}
+if kit_empty:
+    print(f"chip_gds: empty in the libraries' own GDS, so allowed empty: {' '.join(sorted(kit_empty))}", flush=True)
+
+# Every cell must have a layout, except those and bp_core while its own GDS is missing
 missing = sorted(cell.name for cell in merged.each_cell() if cell.is_empty() and cell.name != design)
-allowed = set() if core else {"bp_core"}
+allowed = kit_empty | (set() if core else {"bp_core"})
 if set(missing) - allowed:
     print(f"chip_gds: cells without layout: {' '.join(sorted(set(missing) - allowed))}", flush=True)
     sys.exit(1)
-if missing:
+if "bp_core" in missing:
     print("chip_gds: bp_core has no layout yet, so its cell is empty and the chip GDS is incomplete", flush=True)
 
 # Add the kit's seal ring, which must span the die exactly

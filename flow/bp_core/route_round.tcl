@@ -12,11 +12,13 @@
 # minutes a pass, and a new session on the 424 left them at 424 through its
 # first passes. So a round here steps the router through passes ROUTE_FROM to
 # ROUTE_TO of its own schedule: the router is set up without routing, one pass
-# with the settings of pass 0 finds the violations again (on a routed database
-# it keeps the wires: the first session from route_start.odb went from 1,582
-# to 1,577 in it), and then each pass runs with the schedule's settings. A
-# pass that only checks (rip-up mode incremental, no maze iterations) found no
-# violation at all on a database with 424, so it cannot serve for that.
+# with the settings of pass 0 but incremental rip-up finds the violations again,
+# as a plain detailed_route does on a routed database (the first session from
+# route_start.odb went from 1,582 to 1,577 in it), and then each pass runs with
+# the schedule's settings. Stepped by hand, pass 0's own rip-up of everything
+# (mode 1) took a database with 424 violations to 33,590 within 30% of the
+# pass, and an incremental pass with no maze iterations found no violation at
+# all, so neither can serve for that.
 #
 # The settings below are those of the router's built-in schedule (its
 # strategy table, in OpenROAD's src/drt/src/dr/FlexDR.cpp), for passes 7 to
@@ -65,9 +67,9 @@ if {![dict exists $schedule $from] || ![dict exists $schedule $to] || $from > $t
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 file delete -force $report
 
-# Set the router up, and find the violations again with a pass of pass 0's settings (no marker cost)
+# Set the router up, and find the violations again with a pass of pass 0's settings and incremental rip-up (3)
 detailed_route -single_step_dr -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-drt::step_dr 7 0 3 8 0 8 0.950 1 1
+drt::step_dr 7 0 3 8 0 8 0.950 3 1
 puts "route_round: [drt::detailed_route_num_drvs] violations before pass $from"
 
 for {set pass $from} {$pass <= $to} {incr pass} {
