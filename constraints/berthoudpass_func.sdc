@@ -121,8 +121,7 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 
 # Scan chain crossings
-# Outside scan test the only path from the SPI domain into lane 0 is the scan
-# chain through its lock-up latch, which shifts only when both are core_clk,
-# so bound it to one core period, no hold.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks cam_pclk0]
-set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks cam_pclk0]
+# Each chain passes from the SPI flip-flops (chain 0) or the scan input into
+# core_clk flip-flops, from them into lane k's pixel flip-flops, and from those
+# into bp_core, each time through a lock-up latch, so every crossing that a
+# chain makes is one that the bounds above already cover.
