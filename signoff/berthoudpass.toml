@@ -89,6 +89,12 @@ scheme = "other"
 from = ["spi_cs_n", "u_clk_rst.u_core_reset.u_stage_2"]
 reason = "the SPI frame logic has no synchronizer: spi_cs_n and the core reset hold it in reset between frames, and it leaves reset on spi_cs_n falling 40 ns ahead of the first spi_sclk edge"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_*"]
+to = ["u_core.scan_in"]
+reason = "each scan chain passes from lane k's pixel flip-flops into bp_core's chain k through a lock-up latch; outside scan shift scan_en holds bp_core's scan flip-flops on their functional input, so the value is never taken, and in shift mode both sides run on core_clk"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
