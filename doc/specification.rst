@@ -901,15 +901,15 @@ every full build.
    * - ``core_clk`` insertion and skew
      - At most 3.5 ns from the pad, spread at most 0.6 ns, at each corner
      - Every flip-flop and SRAM clock pin of both levels, flat
-     - Missed. After the clock trees, with estimated wires, 5.87 ns of insertion and 3.36 ns of spread at the slow corner (``bp_core`` clocked after the top). The top alone reaches its registers at 1.79 to 2.73 ns, run r09
+     - Missed, flat on the routed databases of runs r17 and r18 (``make clock-report``): 3.539 ns of insertion and 1.092 ns of spread at the slow corner, 1.688 ns and 0.604 ns at the fast one. The earliest sinks are lane 3's synchronizers, the latest ``bp_core``'s registers and SRAM clock pins. Before run r12, with estimated wires, they were 5.87 and 3.36 ns
    * - Lane spread
      - Data arrival minus clock arrival at the capture registers, spread at most 2.0 ns over 12 bits and both corners. Clock insertion at most 3.5 ns
      - Each lane in the routed database
-     - Met on the routed top of run r09: widest spread 0.787 ns (lane 3), clock insertion 1.56 to 2.09 ns
+     - Met by the project's report on the routed top of run r18: widest spread 1.126 ns (lane 2), clock insertion 1.635 to 1.917 ns at slow and 0.686 to 0.766 ns at fast
    * - Output window
      - Settled 3.5 ns before and held 2.5 ns after the ``out_clk`` rising edge at its pin, at 50% thresholds, at both corners
      - Each output pin in the routed database, with its 10 to 90% transition listed beside it
-     - Setup on the output pins met by 0.459 ns at the slow corner in run r09. The window report itself has not been run on a routed database
+     - Met by the project's report on the routed top of run r18: every pin settles at least 3.996 ns before the edge and holds at least 3.918 ns after it at slow, 4.438 and 4.245 ns at fast
    * - Release latency
      - ``release_latency`` at most 10 cycles without contention
      - ``latency`` run

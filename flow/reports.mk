@@ -7,13 +7,13 @@ REPORT_TIMEOUT ?= 3600
 STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 IO_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
-# Liberty of each level at each corner, the top reading bp_core's timing view
+# Liberty of each level at each corner, the top reading bp_core's timing view as the top's flow and sign-off read it
 LIBERTY_bp_core_slow := $(STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(BUILD)/views/$(SRAM)_slow_1p08V_125C.lib
 LIBERTY_bp_core_fast := $(STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(BUILD)/views/$(SRAM)_fast_1p32V_m55C.lib
 LIBERTY_berthoudpass_slow := $(STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-	$(BUILD)/bp_core/bp_core_slow.lib
+	$(BUILD)/berthoudpass/views/bp_core_flow_slow.lib
 LIBERTY_berthoudpass_fast := $(STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-	$(BUILD)/bp_core/bp_core_fast.lib
+	$(BUILD)/berthoudpass/views/bp_core_flow_fast.lib
 
 # Netlists that the constraint check reads, the synthesized ones until the final netlists exist
 CHECK_NETLIST_bp_core ?= $(BUILD)/bp_core/synth.v
