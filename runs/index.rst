@@ -235,6 +235,39 @@ the DRC count of the detailed router.
      - 1,582 after the first stage; 298 after 13 iterations of the attempt
      - 58,464 (global route)
      - 910,328
+   * - r17
+     - 5ea5d76
+     - ``bp_core``
+     - routed (round-1 database, one antenna round), final, views, sign-off
+     - -1.623 (sign-off, slow)
+     - -452.598 (flat)
+     - -0.517 (slow)
+     - not run
+     - 826 router, 145 DRC
+     - 59,171
+     - 914,176
+   * - r18
+     - 5f89559
+     - ``berthoudpass``
+     - GDS on r17's routed views, sign-off
+     - \+0.546 (flow, slow)
+     - 0.000
+     - -0.035 (sign-off, fast)
+     - not reported
+     - 0 router; chip DRC not ended
+     - 13,560
+     - 289,671
+   * - r19
+     - cdee0c3
+     - ``bp_core``
+     - r17 after the route ECO, final, sign-off
+     - -2.352 (sign-off, slow)
+     - -917.979 (flat)
+     - met
+     - not run
+     - 239 router; DRC not ended
+     - 59,171 (r17; ECO adds 550, removes 8)
+     - not read
 
 Records
 -------
@@ -254,6 +287,9 @@ Records
 - `r14 bp_core with 80 um channels <r14_bp_core_channels.rst>`_
 - `r15 top around the taller bp_core <r15_top_taller_core.rst>`_
 - `r16 bp_core detailed route with antennas repaired at global route <r16_bp_core_route.rst>`_
+- `r17 bp_core routed to GDS and signed off, first pass <r17_bp_core_first_pass.rst>`_
+- `r18 top on bp_core's routed views, first full pass <r18_top_routed_core.rst>`_
+- `r19 bp_core after the route ECO, second pass <r19_bp_core_route_eco.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.

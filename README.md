@@ -8,100 +8,101 @@ stream of 24-bit pixel pairs at 100 MHz. The chip has a pad ring and two levels:
 the chip top `berthoudpass` and the hardened partition `bp_core`, which holds the
 SRAMs and all logic that touches them.
 
-<img src="runs/img/r15_top_final.png" width="320" alt="routed chip top">
+<img src="runs/img/r18_top_final.png" width="320" alt="routed chip top">
 
-The chip top is routed to GDS with a pad ring, seal ring and fill, on placed
-views of `bp_core`. `bp_core` is placed with its clock tree and globally
-routed with 38 tracks of overflow and its antennas repaired, and its
-detailed routing has not ended, so the chip is **not signed off**.
+Both levels have been taken through every stage once: `bp_core` routed in
+detail, filled, written to GDS with its routed timing views, and signed off;
+the top routed to a filled GDS with pad ring and seal ring on those views and
+signed off; and the project's own reports run on both levels' routed data.
+`bp_core`'s routing still has violations in it, so the chip is **not signed
+off**: its DRC and LVS fail, and setup inside `bp_core` misses.
 
 ## Targets and results
 
-Figures for the top come from run r15 (commit bdaa9f5) and its sign-off run on
-that build, for `bp_core` from run r16 (commit 0b7ee20), the output bank from
-`make sso` (commit e138620), and bench figures from
-`make bench` on commit f79eb58, with `LANE_FIFO_DEPTH` = 4. Top figures at the
-`bp_core` boundary rest on its placed views, which have no clock tree inside,
-and are estimates.
+Figures for the top come from run r18 (its build on commit 5f89559, its
+sign-off on that commit), for `bp_core` from run r19 (sign-off on commit
+cdee0c3; run r17 before its route ECO on commit 5ea5d76), flat figures from
+`make reports` on run r18's top with run r19's `bp_core` (commit cdee0c3),
+the output bank from `make sso` (commit e138620), and bench figures from
+`make bench` on commit 5f89559, with `LANE_FIFO_DEPTH` = 4. The top was built
+on run r17's views of `bp_core`, not on run r19's.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 100 MHz at 1.08 V, 125 C | top: sign-off func -0.044 ns on one path-delay bound (`scan_in[3]` to lane 3's scan data pin), every register-to-register path met (flow report +0.044 ns extracted); `bp_core` -0.336 ns at global route, scan controls held low | r15, r16 |
-| Hold | slow and fast corners | top func and shift met in sign-off (flow report +0.064 ns at fast); `bp_core` -0.035 ns at global route | r15, r16 |
-| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 5.87 ns and 3.36 ns at slow on clock-tree databases built before run r12, `bp_core` clocked after the top; not measured flat since. `bp_core`'s own tree now reaches its registers 1.84 to 2.52 ns after its pin (estimated wires), and the top's 2.45 to 3.63 ns after the pad | `make reports` on the clock-tree stage, r16, r15 |
-| Port register skew (sign-off `clocks`) | at most 0.5 ns | top met in sign-off | r15 |
-| Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | 0.787 ns widest (lane 3), insertion 1.56 to 2.09 ns, top flow's report | r09 |
-| Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | output setup met in sign-off; the window report is not yet run on a routed database. With the whole south bank switching through 2 nH bond wires the outputs move by at most 0.13 ns and the window holds (estimate) | r15, `make sso` |
+| Core clock, setup | 100 MHz at 1.08 V, 125 C | top met in sign-off (the `scan_in[3]` miss of run r15 is gone); `bp_core` -2.352 ns at slow after the route ECO (-1.623 ns before it), flat -2.352 ns | r18, r19, r17 |
+| Hold | slow and fast corners | `bp_core` met at every corner after the route ECO (before it -0.517 ns at slow at the SRAM inputs); top -0.035 ns at fast on one path into `bp_core` in sign-off, flat -0.021 ns | r18, r19 |
+| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 3.540 ns and 1.093 ns at slow, 1.686 ns and 0.602 ns at fast (was 5.87 and 3.36 ns at slow before run r12) | `make clock-report`, r18 + r19 |
+| Port register skew (sign-off `clocks`) | at most 0.5 ns | top met in sign-off | r18 |
+| Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | met: 1.126 ns widest (lane 2), insertion 1.635 to 1.917 ns at slow | `make lane-output-report`, r18 |
+| Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | met: every pin settles 3.996 ns before and holds 3.918 ns after `out_clk` at slow at least (4.438 and 4.245 ns at fast). With the whole south bank switching through 2 nH bond wires the outputs move by at most 0.13 ns (estimate) | `make lane-output-report`, r18; `make sso` |
 | Release latency | at most 10 cycles | 9 | bench `latency` |
 | Tuple spacing `tuple_cycles` | at most 1,280 | 1,280 | bench `workload` |
 | Idle cycles `idle_cycles` | 0 | 0 | bench `workload` |
-| Starting utilization | 53% | 51.5% (the core is heightened to keep 100 um between `bp_core` and the keep-out) | top floorplan report, r15 |
-| Core aspect | 1.0 to 1.2 | 1.028 | top floorplan report, r15 |
-| Signal layers | Metal1 to Metal5 | top: no routed wire above Metal5 (`scripts/check_wire_layers.py`); `bp_core` not routed | r15 |
-| Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | not measured | |
-| Size | about 31,000 placed cells | 58,464 in `bp_core` at global route, 13,630 at the top; planned size corrected | r16, r15 |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | `make bench` |
-| Coverage | 90% of lines and branches | 98.5% and 98.0% | `make coverage` |
+| Starting utilization | 53% | 51.8% (the core is heightened to keep 100 um between `bp_core` and the keep-out) | `make ir-report` floorplan check, r18 |
+| Core aspect | 1.0 to 1.2 | 1.028 | `make ir-report` floorplan check, r18 |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5 at either level (`make wire-layers`) | r18, r17 |
+| Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | each level passes its own sign-off limit; the sum per rail waits for the top's sign-off report | sign-off `ir`, r19 and r18 |
+| Size | about 31,000 placed cells | 59,171 placed in `bp_core`, 13,560 at the top; planned size corrected | r17, r18 |
+| Mutants | top 26 of 30 and 14 of 20; `bp_core` 85% | top 27 of 30 (90%) and 16 of 20 (80%), met; `bp_core` 17 of 30 (56.7%) | `make bench`, r19 |
+| Coverage | 90% of lines and branches | 98.0% and 97.4% (sign-off of `bp_core`) | r19 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model and its tests, the
 Rumur models, the full RTL of both levels, the self-checking bench (12 runs),
 the constraint sets of both modes at both levels, which pass the timer's own
-checks (`make constraints-check`) on the clock-tree netlists, the chip top's
-flow from synthesis to a filled GDS with seal ring, the scan shift simulation
-through all four chains (`make scan-sim`), the four-state reset simulation in
-Icarus (`make fourstate`), and the project's reports of lanes, output window,
+checks (`make constraints-check`) on the sign-off netlists, both levels' flows
+from synthesis to a filled GDS (the top with pad ring and seal ring), the scan
+shift simulation through all four chains (`make scan-sim`), the four-state
+reset simulation in Icarus (`make fourstate`), the lane and output-window
+report on the routed top (met at both corners), and the project's reports of
 flat timing, `core_clk` tree, IR drop and routed signal layers, each seen to
-refuse a faulty input.
+refuse a faulty input. In sign-off, both levels pass equivalence, structure
+(the top; `bp_core` in run r19), crossings, placement, grid, parasitics,
+corners, constraints, gate-level simulation, power and IR drop.
 
 Open:
 
-- `bp_core` is not yet routed. With 80 um SRAM channels, lane pins spread over
-  three openings each, repair at global route and a clock tree buffered every
-  400 um, global routing leaves 38 tracks of overflow (run r16), and antennas
-  are repaired on the global routes (533 violations to none, with jumpers and
-  282 diodes). Detailed routing fell from 70,479 violations to 298 in 13
-  iterations and was then stopped, since the rest would not have ended within
-  the working session; the remaining violations are on Metal2 in the crossbar
-  at the center of the column, where every lane and both read streams meet
-  every bank. The first seven iterations are now a stage of their own
-  (`make bp_core-route-start`, 1,582 violations after 86 minutes), and the
-  rest continues from its wires (`make bp_core-route`), which has not run. With
-  global-route parasitics setup
-  misses by 0.336 ns and hold by 0.035 ns. A timing ECO on the routed database
-  (`flow/bp_core/route_eco.tcl`, ahead of the final stage) is written but has
-  not run. Extraction, the routed views, the partition's GDS and its whole
-  sign-off wait for the route.
-- A slot manager with linked lists, as the requirements describe, was tried
-  on a branch that is not in this repository: it saved about 6,200 cells, but
-  its placed setup missed by 3.0 ns and its mutants fell to 24 of 30.
-- `core_clk` insertion and spread from the pad miss their limits (5.87 ns and
-  3.36 ns at slow on the clock-tree databases before run r12). The input pad
-  alone takes 0.79 ns at slow, the top's tree reached its registers 2.45 to
-  3.63 ns after the pad in run r15, and `bp_core`'s own tree, now 7 to 8
-  buffers deep, reaches its registers 1.84 to 2.52 ns after its pin (run r16,
-  estimated wires, down from 2.21 to 2.76 ns with 12 to 13 buffers). The
-  flat figures have not been measured on routed databases.
-- The top (run r15, on placed views of `bp_core`): one functional path-delay
-  bound misses by 0.044 ns (`scan_in[3]` to the scan data pin of lane 3's
-  capture register, unused while `scan_en` is low), since
-  the shift-mode hold pass after global routing puts delay cells on that scan
-  input. The shift-hold, port-skew and fanout misses of run r13 are gone.
-- The top's sign-off cannot run DRC, LVS, power, IR or the level check without
-  `bp_core`'s GDS. Its routing check counts the 97 ports, whose pins are their
-  bond pads on TopMetal2, as nets above Metal5 (a `tool:` row in
-  `signoff/pending`); the project's own check of the routed wires
-  (`make wire-layers`, which also needs `bp_core`'s routed database) stands in
-  for that item.
-- Static IR drop, the flat timing across both levels and the output window
-  report on routed data have not been measured.
-- The output drive is not chosen (review row S3). The output bank simulation
-  (`make sso`) found the window held with the 30 mA pads and with the 16 mA
-  pads by a smaller margin, and an I/O ground bounce of 1.06 V at the fast
-  corner for either. The drive is taken from the window report on the routed
-  chip.
-- The RTL is not frozen.
+- `bp_core`'s routing. In the crossbar at the centre of the column the cells
+  carry 17 to 20 signal pins per 100 um2 against 12 to 15 around them, and the
+  router's violations crowd there (runs r16, r17). A plain detailed route on a
+  routed database starts its schedule of passes again; `make bp_core-route`
+  now steps the router through its later passes in rounds of four, each a
+  session of its own (`flow/bp_core/route_round.tcl`), which took the
+  round-1 database from 424 violations to 188 in four passes, but the stage
+  has not run through from `route_start.odb` in one piece. The databases
+  signed off (runs r17 and r19) were made by hand from those steps: run r19,
+  after the route ECO, has 239 router violations, most now where signal wires
+  cross the SRAMs' Metal4 supply pins, and 7 shorts in LVS.
+- Setup inside `bp_core`: -2.352 ns at slow after the route ECO, which
+  repaired to +0.051 ns on placement estimates of the nets it changed and
+  lost it once they were routed (run r19); -1.623 ns before it (run r17).
+  Slew and capacitance over their limits on about 500 pins at slow, and the
+  SRAM clock pins at 1.31 ns of slew at typical against 0.476.
+- `core_clk` from the pad: 3.540 ns and 1.093 ns at slow against 3.5 and
+  0.6 ns. The top's trunk now reaches `bp_core`'s pin 1.33 ns after the pad;
+  `bp_core`'s own tree spans 1.40 to 1.98 ns after its pin, and lane 3's
+  synchronizers are reached first, at 2.25 ns.
+- The top: hold -0.035 ns at fast on `u_lane0/lane_valid` into `bp_core`, and
+  `scan_out[0]`'s pad input at 2.642 ns of slew at slow against 2.5, since
+  chain 0 now ends in `bp_core` and its pin drives the pad unbuffered (run
+  r18). The chain order of run r18 also needed two fixes that its sign-off
+  found, both committed and not yet run again: the exception pair that only
+  the old order used, and the new lock-up crossing into `bp_core`. The top's
+  routing check counts the 97 ports, whose pins are their bond pads on
+  TopMetal2, as nets above Metal5 (a `tool:` row in `signoff/pending`); the
+  project's own check of the routed wires (`make wire-layers`) stands in.
+- `bp_core`'s mutants: 17 of 30 caught against 85%; the bench needs tests
+  that reach the survivors.
+- The chip's DRC and LVS: `bp_core`'s routing violations fail both (run r17: 145 DRC violations and 71 LVS shorts in `bp_core` alone).
+- The output drive is not chosen (review row S3). The window report on the
+  routed chip holds with the 30 mA pads with at least 0.496 ns of margin at
+  slow; the output bank simulation (`make sso`) found the window held with
+  the 30 mA and the 16 mA pads and an I/O ground bounce of 1.06 V at the fast
+  corner for either.
+- No sign-off run is recorded in `runs/signoff.csv` yet.
+- The RTL is not frozen: the setup misses inside `bp_core`'s slot manager and
+  crossbar may still call for RTL changes.
 
 Every miss stands in `signoff/pending` with its figure.
 
