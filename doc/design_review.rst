@@ -207,11 +207,15 @@ of the plan but has not been produced yet.
        slow and 1.06 V at fast, mostly from the output stage's own current
        while it switches, so a lower drive does not reduce it. The 16 mA pad
        also meets the window, with 0.24 ns of settle margin at slow against
-       0.42 ns. The drive is chosen once the window report has run on the
-       routed chip.
+       0.42 ns. On the routed chip of run r18 the window report with the
+       30 mA pads finds every output settled at least 3.996 ns before
+       ``out_clk`` and held at least 3.918 ns after it at slow (4.438 and
+       4.245 ns at fast). The rule is to take the lowest drive that meets the
+       window on the routed chip, and the report has not run with the 16 mA
+       pads yet.
      - ``make sso`` (run record *Output bank switching with package
-       inductance*). Output window report at slow and fast (not yet run on a
-       routed chip)
+       inductance*). Output window report at slow and fast on the routed chip
+       of run r18
      - Open, drive choice
    * - S4
      - The first synthesis set the plan's unit estimates against the

@@ -1187,7 +1187,9 @@ The following points are not settled yet.
   with 2 nH bond wires (``make sso``) found the window held at both corners with
   the 30 mA pads, and with the 16 mA pads by a smaller settle margin (0.24 ns
   against 0.42 ns at slow), with an I/O ground bounce of 0.23 V at slow and
-  1.06 V at fast for either. No IOVDD and IOVSS pair has to be added. The
+  1.06 V at fast for either. No IOVDD and IOVSS pair has to be added. On the
+  routed chip of run r18 the window report holds with the 30 mA pads (at least
+  3.996 ns settled before and 3.918 ns held after ``out_clk`` at slow). The
   lowest drive that meets the output window report on the routed chip will be
   taken, which may change the output pad type given in *BerthoudPass-HLA
   interface* (section Pins).
@@ -1195,12 +1197,16 @@ The following points are not settled yet.
   list structure with fewer cells, which keeps the pairing rules of
   *BerthoudPass-HLA interface* (section Pairing) and the four grants a cycle, is
   open.
-- ``bp_core`` misses setup by 0.336 ns and hold by 0.035 ns with global-route
-  parasitics (run r16). A timing ECO on the routed database follows the route.
-- ``bp_core`` is not routed in detail yet (*Design review*, row S5). Global
-  routing leaves 38 tracks of overflow, and the detailed router's last
-  violations lie on Metal2 in the crossbar at the center of the column, where
-  every lane and both read streams meet every bank (run r16).
+- ``bp_core`` misses setup by 2.352 ns at slow on its routed database after
+  the route ECO, and meets hold (run r19); before the ECO setup missed by
+  1.623 ns and hold by 0.517 ns (run r17). Whether the slot manager's and the
+  crossbar's paths need RTL changes is open.
+- ``bp_core``'s detailed routing is not clean (*Design review*, row S5).
+  Global routing leaves 38 tracks of overflow (run r16). The router's
+  violations crowded the crossbar at the center of the column, where its cells
+  carry 17 to 20 signal pins per 100 um2 against 12 to 15 around (run r17);
+  after the route ECO 239 remain, most where signal wires cross the SRAMs'
+  Metal4 supply pins (run r19).
 - The outline is derived again in every run, so it follows the top's netlist at
   ``LANE_FIFO_DEPTH`` 4 and ``bp_core``'s placed database until it is frozen
   with the RTL.

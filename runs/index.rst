@@ -265,9 +265,9 @@ the DRC count of the detailed router.
      - -917.979 (flat)
      - met
      - not run
-     - 239 router; DRC not ended
-     - 59,171 (r17; ECO adds 550, removes 8)
-     - not read
+     - 239 router, 4 DRC
+     - 59,757
+     - 923,784
 
 Records
 -------

@@ -76,9 +76,10 @@ Sign-off
      - 17 of 30
    * - drc
      - 145
-     - not ended when this record was written
+     - 4: Metal2 space 2 (at the south edge), Metal4 and Metal5 space 1
+       each; shorts show in LVS, not here
 
-Gate-level simulation, equivalence, power and IR drop pass.
+Gate-level simulation, equivalence, power and IR drop pass (0.38%, 62.5 mW on the bench's workload). 59,757 placed cells, 923,784 um2 of cells.
 
 Setup came out worse than before the ECO, although the ECO's repair had
 reached +0.051 ns: the repair estimated the nets that it changed from

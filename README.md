@@ -42,7 +42,7 @@ on run r17's views of `bp_core`, not on run r19's.
 | Core aspect | 1.0 to 1.2 | 1.028 | `make ir-report` floorplan check, r18 |
 | Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5 at either level (`make wire-layers`) | r18, r17 |
 | Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | each level passes its own sign-off limit; the sum per rail waits for the top's sign-off report | sign-off `ir`, r19 and r18 |
-| Size | about 31,000 placed cells | 59,171 placed in `bp_core`, 13,560 at the top; planned size corrected | r17, r18 |
+| Size | about 31,000 placed cells | 59,757 placed in `bp_core`, 13,560 at the top; planned size corrected | r19, r18 |
 | Mutants | top 26 of 30 and 14 of 20; `bp_core` 85% | top 27 of 30 (90%) and 16 of 20 (80%), met; `bp_core` 17 of 30 (56.7%) | `make bench`, r19 |
 | Coverage | 90% of lines and branches | 98.0% and 97.4% (sign-off of `bp_core`) | r19 |
 
@@ -94,7 +94,7 @@ Open:
   project's own check of the routed wires (`make wire-layers`) stands in.
 - `bp_core`'s mutants: 17 of 30 caught against 85%; the bench needs tests
   that reach the survivors.
-- The chip's DRC and LVS: `bp_core`'s routing violations fail both (run r17: 145 DRC violations and 71 LVS shorts in `bp_core` alone).
+- The chip's DRC and LVS: `bp_core`'s routing violations fail both (in `bp_core` alone: 145 DRC violations and 71 LVS shorts in run r17, 4 and 7 in run r19). The chip GDS of run r18 holds run r17's `bp_core`, and its own DRC had not ended when these figures were written.
 - The output drive is not chosen (review row S3). The window report on the
   routed chip holds with the 30 mA pads with at least 0.496 ns of margin at
   slow; the output bank simulation (`make sso`) found the window held with
