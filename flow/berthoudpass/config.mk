@@ -89,8 +89,8 @@ export CTS_BUF_DISTANCE = 400
 export PRE_CTS_TCL = $(FLOW_TOP)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TOP)/post_cts.tcl
-# Extraction gave hold 0.1 ns less than global routing on the scan_en and bp_core port paths
-export HOLD_SLACK_MARGIN = 0.1
+# Extraction gave hold up to 0.12 ns less than the tree stage repaired to (run r18: -0.017 ns at fast into bp_core after a 0.1 ns margin)
+export HOLD_SLACK_MARGIN = 0.15
 
 # Global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP)/pre_global_route.tcl
