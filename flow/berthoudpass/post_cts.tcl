@@ -13,6 +13,9 @@ read_sdc $::env(TOP_SDC)
 # balanced 1.2 ns apart once extracted, since the trunk to the south tap is
 # mostly wire and the added delay cells are not. Metal4 came within 0.4 ns of
 # the extracted arrival in every region.
+# Scale the other wires' capacitance per corner first, as sign-off's extraction does (12% up at slow, down at fast)
+source $::env(FLOW_TOP)/../common/corner_spef.tcl
+scale_corner_wire_rc
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 

@@ -98,7 +98,7 @@ $(BERTHOUDPASS)/place.odb: $(BERTHOUDPASS)/stamps/place $(BERTHOUDPASS)/floorpla
 $(BERTHOUDPASS)/stamps/cts: $(BERTHOUDPASS)/stamps/place FORCE
 	$(call content_stamp,$< $(BERTHOUDPASS_FLOW)/config.mk $(BERTHOUDPASS_FLOW)/pre_cts.tcl $(BERTHOUDPASS_FLOW)/post_cts.tcl \
 		$(BERTHOUDPASS_FLOW)/clock_taps.tcl flow/common/clock_fanout.tcl $(BERTHOUDPASS_FLOW)/clock_leaf.tcl $(BERTHOUDPASS_FLOW)/forwarded_clock.tcl \
-		$(BERTHOUDPASS_FLOW)/shift_hold.tcl constraints/berthoudpass_shift.sdc)
+		$(BERTHOUDPASS_FLOW)/shift_hold.tcl constraints/berthoudpass_shift.sdc flow/common/corner_spef.tcl)
 
 # The tree and the functional repair, then hold repair in shift mode in a session of its own
 $(BERTHOUDPASS)/cts.odb: $(BERTHOUDPASS)/stamps/cts $(BERTHOUDPASS)/place.odb

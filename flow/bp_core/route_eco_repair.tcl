@@ -10,14 +10,16 @@
 # (grt::GlobalRouter::addDirtyNet), and after the router's incremental start it
 # failed on RSZ-0074, since the routes it rebuilds from the guides do not reach
 # every pin. So this session extracts the routed wires, takes every signal wire
-# and guide off in memory, reads the extracted parasitics back (nets that the
-# repair changes are then estimated from placement), repairs, and writes the
+# and guide off in memory, reads the extracted parasitics back at each corner's
+# scale, as sign-off does (nets that the repair changes are then estimated from
+# placement, likewise scaled), repairs, and writes the
 # repaired placement. route_eco_apply.py carries the changes into the routed
 # database, and route_eco_route.tcl routes them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+source [file dirname [info script]]/../common/corner_spef.tcl
 set block [ord::get_db_block]
 
 # Report slack with the scan controls held low, as sign-off's functional mode does
@@ -33,7 +35,7 @@ proc report_eco_slack { label } {
 set spef $::env(RESULTS_DIR)/5_route_eco_before.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-read_spef $spef
+read_corner_spefs $spef
 report_eco_slack before
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
@@ -51,8 +53,9 @@ foreach net [$block getNets] {
   $net clearGuides
 }
 puts "route eco: wires taken off $taken nets in this session"
+scale_corner_wire_rc
 estimate_parasitics -placement
-read_spef $spef
+read_corner_spefs $spef
 report_eco_slack "before, wires off"
 
 # Remove the tie cells that scan insertion left on the scan outputs' former nets, in databases placed before the
@@ -69,8 +72,15 @@ foreach inst [$block getInsts] {
 # Repair setup with the scan controls held low, then hold with them free
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
+# Slew and capacitance first, on the extracted wires: run r19 had 484 pins over slew at slow, and long nets on
+# small drivers took up to 1.7 ns a stage on its worst path
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+report_eco_slack "after repair_design"
+# The nets that the repair changes are estimated from placement, and in run r19 they came out longer once
+# routed (repair +0.051 ns, sign-off -2.352 ns): repair setup with a margin for that
+set setup_margin [expr {[info exists ::env(ROUTE_ECO_SETUP_MARGIN)] ? $::env(ROUTE_ECO_SETUP_MARGIN) : 0.25}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -verbose
 report_eco_slack "repaired, placement estimates on the changed nets"

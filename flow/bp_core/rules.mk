@@ -113,12 +113,13 @@ bp_core-clean:
 	rm -rf $(BP_CORE)/orfs $(BP_CORE)/stamps $(BP_CORE)/*.odb $(BP_CORE)/synth.v
 
 # Clock tree, with setup and hold repair against the propagated clock
-.PHONY: bp_core-cts bp_core-grt bp_core-route-start bp_core-route bp_core-route-eco bp_core-final bp_core-views
+.PHONY: bp_core-cts bp_core-grt bp_core-route-start bp_core-route bp_core-route-eco bp_core-route-eco2 bp_core-final bp_core-views
 bp_core-cts: $(BP_CORE)/cts.odb
 bp_core-grt: $(BP_CORE)/grt.odb
 bp_core-route-start: $(BP_CORE)/route_start.odb
 bp_core-route: $(BP_CORE)/route.odb
 bp_core-route-eco: $(BP_CORE)/route_eco.odb
+bp_core-route-eco2: $(BP_CORE)/route_eco2.odb
 bp_core-final: $(BP_CORE)/final.odb $(BP_CORE)/final.gds
 bp_core-views: $(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(BP_CORE)/final/bp_core_fast.lib \
 	$(BP_CORE)/final/bp_core_typ.lib
@@ -188,28 +189,37 @@ bp_core-route-round:
 		RUN_LOG_NAME_STEM=5_2_route_round_$(ROUND) ROUTE_FROM=$(ROUTE_FROM) ROUTE_TO=$(ROUTE_TO))
 
 # Timing ECO on the routed database, from extracted parasitics: repair with the wires off in memory, carry the
-# changes into the routed database, route them (route_eco_repair.tcl explains the three sessions)
-$(BP_CORE)/route_eco.odb: $(BP_CORE)/route.odb $(BP_CORE_FLOW)/route_eco_repair.tcl $(BP_CORE_FLOW)/route_eco_apply.py \
-		$(BP_CORE_FLOW)/route_eco_route.tcl $(BP_CORE_FLOW)/snap.tcl $(BP_CORE_FLOW)/scan_ports.tcl
-	cp $(BP_CORE)/route.odb $(BP_CORE_RESULTS)/5_route.odb
-	$(call timed,bp_core-route-eco-repair,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_repair.tcl \
-		RUN_LOG_NAME_STEM=5_4_route_eco_repair)
-	$(call timed,bp_core-route-eco-apply,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_apply.py \
-		RUN_LOG_NAME_STEM=5_4_route_eco_apply)
-	$(call timed,bp_core-route-eco,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_route.tcl \
-		RUN_LOG_NAME_STEM=5_4_route_eco)
-	@grep -hE "^route eco|^route_eco_apply" $(BP_CORE)/logs/bp_core-route-eco-repair.log $(BP_CORE)/logs/bp_core-route-eco-apply.log
-	@grep "Number of violations" $(BP_CORE)/logs/bp_core-route-eco.log | tail -n 1
-	$(call timed,bp_core-route-eco-antennas,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_antennas.tcl \
-		RUN_LOG_NAME_STEM=5_4_route_eco_antennas)
-	@grep "^route_antennas" $(BP_CORE)/logs/bp_core-route-eco-antennas.log
-	$(call timed,bp_core-route-eco-fill,$(BP_CORE),$(BP_CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
-	cp $(BP_CORE_RESULTS)/5_route.odb $@
+# changes into the routed database, route them (route_eco_repair.tcl explains the three sessions). A round takes
+# the database $(2) and writes $(1); logs are named bp_core-route-eco$(3)-*.
+BP_CORE_ECO_INPUTS := $(BP_CORE_FLOW)/route_eco_repair.tcl $(BP_CORE_FLOW)/route_eco_apply.py \
+	$(BP_CORE_FLOW)/route_eco_route.tcl $(BP_CORE_FLOW)/snap.tcl $(BP_CORE_FLOW)/scan_ports.tcl flow/common/corner_spef.tcl
+define BP_CORE_ECO_RULE
+$(1): $(2) $(BP_CORE_ECO_INPUTS)
+	cp $(2) $(BP_CORE_RESULTS)/5_route.odb
+	$$(call timed,bp_core-route-eco$(3)-repair,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_repair.tcl \
+		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_repair)
+	$$(call timed,bp_core-route-eco$(3)-apply,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_apply.py \
+		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_apply)
+	$$(call timed,bp_core-route-eco$(3),$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_route.tcl \
+		RUN_LOG_NAME_STEM=5_4_route_eco$(3))
+	@grep -hE "^route eco|^route_eco_apply" $(BP_CORE)/logs/bp_core-route-eco$(3)-repair.log $(BP_CORE)/logs/bp_core-route-eco$(3)-apply.log
+	@grep "Number of violations" $(BP_CORE)/logs/bp_core-route-eco$(3).log | tail -n 1
+	$$(call timed,bp_core-route-eco$(3)-antennas,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_antennas.tcl \
+		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_antennas)
+	@grep "^route_antennas" $(BP_CORE)/logs/bp_core-route-eco$(3)-antennas.log
+	$$(call timed,bp_core-route-eco$(3)-fill,$(BP_CORE),$(BP_CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(BP_CORE_RESULTS)/5_route.odb $(1)
+endef
+$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco.odb,$(BP_CORE)/route.odb,))
+$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco2.odb,$(BP_CORE)/route_eco.odb,2))
 
 # Extraction, final reports and the GDS with the SRAMs merged
-# BP_CORE_ROUTE_ECO=0 takes the routed database without the timing ECO
-BP_CORE_ROUTE_ECO ?= 1
-BP_CORE_ROUTED := $(BP_CORE)/$(if $(filter 1,$(BP_CORE_ROUTE_ECO)),route_eco,route).odb
+# BP_CORE_ROUTE_ECO is the number of timing ECO rounds on the routed database, 0 to 2
+BP_CORE_ROUTE_ECO ?= 2
+BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route).odb
+ifeq ($(BP_CORE_ROUTE_ECO),0)
+BP_CORE_ROUTED := $(BP_CORE)/route.odb
+endif
 $(BP_CORE)/final.odb $(BP_CORE)/final.gds &: $(BP_CORE_ROUTED)
 	cp $(BP_CORE_ROUTED) $(BP_CORE_RESULTS)/5_route.odb
 	$(call timed,bp_core-finish,$(BP_CORE),$(BP_CORE_ORFS) do-finish do-gds)
@@ -226,7 +236,7 @@ BP_CORE_VIEW_SESSION = $(call timed,bp_core-views-$(1),$(BP_CORE),CORNER=$(1) DB
 	$(OPENROAD) -threads $(THREADS) -exit flow/common/abstract.tcl)
 
 $(BP_CORE_FINAL)/bp_core.lef $(BP_CORE_FINAL)/bp_core_slow.lib $(BP_CORE_FINAL)/bp_core_fast.lib $(BP_CORE_FINAL)/bp_core_typ.lib &: \
-		$(BP_CORE)/final.odb $(BP_CORE)/final.gds flow/common/abstract.tcl
+		$(BP_CORE)/final.odb $(BP_CORE)/final.gds flow/common/abstract.tcl flow/common/corner_spef.tcl
 	@mkdir -p $(BP_CORE_FINAL)
 	$(call BP_CORE_VIEW_SESSION,slow)
 	$(call BP_CORE_VIEW_SESSION,fast)

@@ -12,9 +12,10 @@ if {$routed} {
 source [file dirname [info script]]/../bp_core/setup.tcl
 read_sdc $::env(BP_CORE_SDC)
 
-# Take the routed partition's extracted wires where they exist, else estimate them from placement
+# Take the routed partition's extracted wires at this corner's scale where they exist, else estimate them from placement
 if {$routed} {
-  read_spef $::env(SPEF)
+  source [file dirname [info script]]/corner_spef.tcl
+  read_corner_spefs $::env(SPEF)
 } else {
   estimate_parasitics -placement
 }
