@@ -15,6 +15,10 @@ snap_cells_off_srams
 split_channel_nets
 detailed_placement
 global_connect
+
+# Scale wire capacitance per corner, as sign-off's extraction does
+source [file dirname [info script]]/../common/corner_spef.tcl
+scale_corner_wire_rc
 estimate_parasitics -placement
 
 # Repair setup and hold against the new budgets

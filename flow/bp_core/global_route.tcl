@@ -18,6 +18,10 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set_propagated_clock [all_clocks]
+
+# Scale wire capacitance per corner, as sign-off's extraction does
+source [file dirname [info script]]/../common/corner_spef.tcl
+scale_corner_wire_rc
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -2,6 +2,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+source [file dirname [info script]]/../common/corner_spef.tcl
+scale_corner_wire_rc
 estimate_parasitics -global_routing
 # Worst of both corners, as the flow loads them together
 report_worst_slack -max -digits 3

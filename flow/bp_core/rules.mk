@@ -126,7 +126,7 @@ bp_core-views: $(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(
 
 $(BP_CORE)/stamps/cts: $(BP_CORE)/stamps/place FORCE
 	$(call content_stamp,$< $(BP_CORE_FLOW)/route.mk $(BP_CORE_FLOW)/clock.tcl $(BP_CORE_FLOW)/mouths.tcl $(BP_CORE_FLOW)/snap.tcl \
-		flow/common/clock_fanout.tcl)
+		flow/common/clock_fanout.tcl flow/common/corner_spef.tcl)
 
 $(BP_CORE)/cts.odb: $(BP_CORE)/stamps/cts $(BP_CORE)/place.odb
 	$(call timed,bp_core-cts,$(BP_CORE),$(BP_CORE_ORFS) do-cts)
