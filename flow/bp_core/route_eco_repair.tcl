@@ -63,6 +63,39 @@ report_eco_slack "before, wires off"
 source [file dirname [info script]]/scan_ports.tcl
 remove_stale_scan_out_ties
 
+# Give each SRAM's clock pin a buffer of its own, in the channel below it
+# The tree drives five SRAM clock pins from each of two buffers, across the partition, and the pins saw 1.31 ns of
+# slew at typical in run r19 against the SRAM's 0.476 ns. A pin that already has its own driver is left alone.
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm A_CLK]
+  set sinks 0
+  foreach term [[$pin getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      incr sinks
+    }
+  }
+  if {$sinks == 1} {
+    continue
+  }
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $um}]
+  if {[$inst getOrient] in {MX R180}} {
+    set y [expr {[$box yMax] / $um + 6.0}]
+  } else {
+    set y [expr {[$box yMin] / $um - 6.0}]
+  }
+  insert_buffer -load_pins [get_pins [$inst getName]/A_CLK] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+    -buffer_name sram_clock_buffer
+  incr sram_buffers
+}
+puts "route eco: $sram_buffers SRAM clock pins given a buffer"
+report_eco_slack "SRAM clock buffers"
+
 # Note every cell's place and master, to find what the repair touched
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -113,13 +113,14 @@ bp_core-clean:
 	rm -rf $(BP_CORE)/orfs $(BP_CORE)/stamps $(BP_CORE)/*.odb $(BP_CORE)/synth.v
 
 # Clock tree, with setup and hold repair against the propagated clock
-.PHONY: bp_core-cts bp_core-grt bp_core-route-start bp_core-route bp_core-route-eco bp_core-route-eco2 bp_core-final bp_core-views
+.PHONY: bp_core-cts bp_core-grt bp_core-route-start bp_core-route bp_core-route-eco bp_core-route-eco2 bp_core-route-eco3 bp_core-final bp_core-views
 bp_core-cts: $(BP_CORE)/cts.odb
 bp_core-grt: $(BP_CORE)/grt.odb
 bp_core-route-start: $(BP_CORE)/route_start.odb
 bp_core-route: $(BP_CORE)/route.odb
 bp_core-route-eco: $(BP_CORE)/route_eco.odb
 bp_core-route-eco2: $(BP_CORE)/route_eco2.odb
+bp_core-route-eco3: $(BP_CORE)/route_eco3.odb
 bp_core-final: $(BP_CORE)/final.odb $(BP_CORE)/final.gds
 bp_core-views: $(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(BP_CORE)/final/bp_core_fast.lib \
 	$(BP_CORE)/final/bp_core_typ.lib
@@ -212,11 +213,12 @@ $(1): $(2) $(BP_CORE_ECO_INPUTS)
 endef
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco.odb,$(BP_CORE)/route.odb,))
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco2.odb,$(BP_CORE)/route_eco.odb,2))
+$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco3.odb,$(BP_CORE)/route_eco2.odb,3))
 
 # Extraction, final reports and the GDS with the SRAMs merged
-# BP_CORE_ROUTE_ECO is the number of timing ECO rounds on the routed database, 0 to 2
-BP_CORE_ROUTE_ECO ?= 2
-BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route).odb
+# BP_CORE_ROUTE_ECO is the number of timing ECO rounds on the routed database, 0 to 3
+BP_CORE_ROUTE_ECO ?= 3
+BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3).odb
 ifeq ($(BP_CORE_ROUTE_ECO),0)
 BP_CORE_ROUTED := $(BP_CORE)/route.odb
 endif
