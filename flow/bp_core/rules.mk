@@ -193,7 +193,11 @@ bp_core-route-round:
 # changes into the routed database, route them (route_eco_repair.tcl explains the three sessions). A round takes
 # the database $(2) and writes $(1); logs are named bp_core-route-eco$(3)-*.
 BP_CORE_ECO_INPUTS := $(BP_CORE_FLOW)/route_eco_repair.tcl $(BP_CORE_FLOW)/route_eco_apply.py \
-	$(BP_CORE_FLOW)/route_eco_route.tcl $(BP_CORE_FLOW)/snap.tcl $(BP_CORE_FLOW)/scan_ports.tcl flow/common/corner_spef.tcl
+	$(BP_CORE_FLOW)/route_eco_route.tcl $(BP_CORE_FLOW)/route_round.tcl $(BP_CORE_FLOW)/snap.tcl $(BP_CORE_FLOW)/scan_ports.tcl \
+	flow/common/corner_spef.tcl
+# The ECO's route runs the router's first nine passes; a round of its later passes (route_round.tcl) follows
+BP_CORE_ECO_ROUND_FROM ?= 10
+BP_CORE_ECO_ROUND_TO ?= 15
 define BP_CORE_ECO_RULE
 $(1): $(2) $(BP_CORE_ECO_INPUTS)
 	cp $(2) $(BP_CORE_RESULTS)/5_route.odb
@@ -205,6 +209,9 @@ $(1): $(2) $(BP_CORE_ECO_INPUTS)
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3))
 	@grep -hE "^route eco|^route_eco_apply" $(BP_CORE)/logs/bp_core-route-eco$(3)-repair.log $(BP_CORE)/logs/bp_core-route-eco$(3)-apply.log
 	@grep "Number of violations" $(BP_CORE)/logs/bp_core-route-eco$(3).log | tail -n 1
+	$$(call timed,bp_core-route-eco$(3)-round,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_round.tcl \
+		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_round ROUTE_FROM=$(BP_CORE_ECO_ROUND_FROM) ROUTE_TO=$(BP_CORE_ECO_ROUND_TO))
+	@grep "^route_round" $(BP_CORE)/logs/bp_core-route-eco$(3)-round.log
 	$$(call timed,bp_core-route-eco$(3)-antennas,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_antennas.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_antennas)
 	@grep "^route_antennas" $(BP_CORE)/logs/bp_core-route-eco$(3)-antennas.log
