@@ -63,10 +63,51 @@ report_eco_slack "before, wires off"
 source [file dirname [info script]]/scan_ports.tcl
 remove_stale_scan_out_ties
 
+# Give a buffer of its own to each register that hangs on a trunk net far from its driver
+# The tree builder left a few registers on nets between buffer levels, up to 748 um from the driver, whose clock
+# pin saw 214 ps of slew at typical in run r19 against 150. The buffer stands in for the leaf buffer that the
+# net's other sinks have, so the register's clock arrives about as before.
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set far_registers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set registers {}
+  set buffers 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set master [[$term getInst] getMaster]
+    if {[$term getMTerm] eq [$master findMTerm CLK] && [string match sg13g2_sdf* [$master getName]]} {
+      lappend registers $term
+    } elseif {[string match sg13g2_buf* [$master getName]]} {
+      incr buffers
+    }
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  lassign [$driver getLocation] x0 y0
+  foreach term $registers {
+    lassign [[$term getInst] getLocation] x y
+    if {(abs($x - $x0) + abs($y - $y0)) / $um > 500.0} {
+      lappend far_registers [$term getInst]
+    }
+  }
+}
+foreach register $far_registers {
+  lassign [$register getLocation] x y
+  insert_buffer -load_pins [get_pins [$register getName]/CLK] -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {$x / $um}] [expr {$y / $um}]] -buffer_name register_clock_buffer
+}
+puts "route eco: [llength $far_registers] registers far out on trunk nets given a clock buffer"
+
 # Give each SRAM's clock pin a buffer of its own, in the channel below it
 # The tree drives five SRAM clock pins from each of two buffers, across the partition, and the pins saw 1.31 ns of
 # slew at typical in run r19 against the SRAM's 0.476 ns. A pin that already has its own driver is left alone.
-set um [expr {double([$block getDbUnitsPerMicron])}]
 set sram_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
