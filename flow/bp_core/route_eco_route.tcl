@@ -13,30 +13,6 @@ set_propagated_clock [all_clocks]
 global_connect
 
 source $::env(FASTROUTE_TCL)
-# Keep the new global routes off Metal4 over the SRAMs, outside their pin strip: in run r19 the
-# ECO's global route sent signal wires up across them there, and most of its Metal4 shorts stood in those lines
-set sram_boxes 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set um [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-  # The pin strip is on the master's south edge, which a mirror about the x axis turns north
-  if {[$inst getOrient] in {MX R180}} {
-    set region [list [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}] \
-      [expr {[$box xMax] / $um}] [expr {[$box yMax] / $um - 40.0}]]
-  } else {
-    set region [list [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um + 40.0}] \
-      [expr {[$box xMax] / $um}] [expr {[$box yMax] / $um}]]
-  }
-  set_global_routing_region_adjustment $region -layer Metal4 -adjustment 0.99
-  incr sram_boxes
-}
-if {$sram_boxes != 10} {
-  error "route eco: $sram_boxes SRAMs found, not 10"
-}
-puts "route eco: Metal4 kept off $sram_boxes SRAMs"
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 # Nine iterations, as a round of the routing stage (route_round.tcl)
