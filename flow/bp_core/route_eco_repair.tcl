@@ -63,6 +63,12 @@ report_eco_slack "before, wires off"
 source [file dirname [info script]]/scan_ports.tcl
 remove_stale_scan_out_ties
 
+# Note every cell's place and master, to find what the repair touched
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
 # Give a buffer of its own to each register that hangs on a trunk net far from its driver
 # The tree builder left a few registers on nets between buffer levels, up to 748 um from the driver, whose clock
 # pin saw 214 ps of slew at typical in run r19 against 150. The buffer stands in for the leaf buffer that the
@@ -136,12 +142,6 @@ foreach inst [$block getInsts] {
 }
 puts "route eco: $sram_buffers SRAM clock pins given a buffer"
 report_eco_slack "SRAM clock buffers"
-
-# Note every cell's place and master, to find what the repair touched
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
 
 # Repair setup with the scan controls held low, then hold with them free
 remove_fillers
