@@ -224,7 +224,7 @@ $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco3.odb,$(BP_CORE)/route_eco2.o
 
 # Extraction, final reports and the GDS with the SRAMs merged
 # BP_CORE_ROUTE_ECO is the number of timing ECO rounds on the routed database, 0 to 3
-BP_CORE_ROUTE_ECO ?= 3
+BP_CORE_ROUTE_ECO ?= 2
 BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3).odb
 ifeq ($(BP_CORE_ROUTE_ECO),0)
 BP_CORE_ROUTED := $(BP_CORE)/route.odb
