@@ -52,6 +52,7 @@
       "+test=frame_wrap",
       "+test=lane_reset_stale",
       "+test=spi",
+      "+test=slots",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -483,7 +483,15 @@ is a case for the testbench.
 
 The ``slots`` run of the bench fills every camera's quota and fires rule 4 on
 each, the ``resets`` run lands a lane reset a few cycles after a commit, and the
-``random`` runs lose rows and reset lanes over long streams. Whether each case
-above is carried exactly as written, in particular the lane reset in the cycle
-after a commit and list heads four or more entries into the buffer, has not
-been checked run by run and is open.
+``random`` runs lose rows and reset lanes over long streams.
+
+The second case is carried exactly by the ``lane_resets`` run of ``bp_core``'s
+own testbench, which raises ``cfg_lane_reset`` in the cycle after the close
+entry of a short row whose long partner waits, on every camera. No tuple may
+leave and ``sts_free_slots`` must read 40 afterwards. The same run also resets
+each lane 1 to 8 cycles after the close of a row that waits, and its lane
+resets kill waiting rows at every position of both buffers. In the ``quota``
+run rule 4 kills lists whose head sits at every position, after the pointers
+have wrapped. Rule 3 at every position, and the first case with a
+``FRAME_ROWS`` that matches no camera, have not been checked run by run and are
+open.

@@ -688,6 +688,43 @@ counts output cycles without a pair while a tuple is queued. An RTL assertion in
 each lane FIFO checks that every pointer changes in one bit at a time, in every
 run.
 
+``bp_core`` also has a testbench of its own, ``bp_core_tb``, which the
+partition's sign-off runs as an extra bench beside the chip bench. It drives the
+four lane ports of ``bp_core`` cycle by cycle, one entry every ten cycles as a
+lane sends them, so that rows of several lanes can request their slots and close
+in the same cycle. The chip bench's scoreboard checks the pair outputs in every
+cycle, including their values while ``pair_valid`` is low and during reset. The
+status pulses are counted and compared with the pairing model whenever the core
+is idle, and ``sts_parity_error`` and ``sts_overflow`` must never pulse. Every
+run except ``quota`` ends with each camera filling its quota of 10 slots, four
+requests a cycle, so that a quota counter that is one slot off refuses a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run of ``bp_core_tb``
+     - Stimulus and checks
+   * - ``resets``
+     - ``rst_n`` halfway through a tuple of camera 3, and again while the outputs hold the last pair of camera 2, after which the outputs must read zero. A header in the first cycle after ``rst_n`` rises and after each lane reset clears. Each lane reset in mid-row with rows waiting
+   * - ``ages``
+     - Every commit meets a partner row 2^k rows newer, with k from 0 to 9 and five values of k at each list position, and must not pair with it
+   * - ``lane_resets``
+     - Nine waiting rows freed by a lane reset, at every position of both buffers, without an ``sts_orphan`` pulse. A lane reset in the cycle after a row closes that would complete a tuple, which must not be sent. Lane resets 1 to 8 cycles after a close
+   * - ``quota``
+     - Eight rounds a camera of two tuples and ten rows that fire rule 4, so that the tenth row lands on every list position, from the second round on an entry that last held a paired row. Cameras 1 and 3 end on a long row, cameras 0 and 2 on a short row
+   * - ``release_order``
+     - Four tuples formed in one cycle, the first of them at each of the 20 entries of the release queue, then ten tuples of camera 3 alone
+   * - ``grants``
+     - Slot requests of one to four lanes in one cycle, after which every row pairs and frees its slot
+   * - ``scattered_slots``
+     - Four requests in one cycle that must take slots 18, 19, 20 and 25 while slots 21 to 24 are held. Every row then pairs, so a row written into a slot that another row holds shows in the output
+
+In ``release_order`` each group of short rows starts only when every earlier
+tuple has left. The rows then take four neighbouring slots, which lie in four
+different SRAMs, so that no lane's last write waits for another lane's and the
+four tuples form in one cycle.
+
 Two short simulations complete the functional checks. The scan shift
 simulation shifts a pattern through every chain, with a 1 passing every
 synchronizer and lane reset bit, and checks it at ``scan_out``. The four-state
@@ -814,8 +851,9 @@ specified rates.
 Results
 -------
 
-All 12 bench runs pass at ``LANE_FIFO_DEPTH`` 4. The Python reference model
-passes its tests, and both Rumur models pass.
+All 12 bench runs pass at ``LANE_FIFO_DEPTH`` 4, and so do the seven runs of
+``bp_core_tb``. The Python reference model passes its tests, and both Rumur
+models pass.
 
 .. list-table::
    :header-rows: 1
@@ -833,6 +871,29 @@ passes its tests, and both Rumur models pass.
    * - ``idle_cycles``
      - 0
      - 0
+
+With both benches, the mutants of ``bp_core``'s sign-off are caught 26 of 30
+over all modules and 19 of 20 in control logic (bars 26 and 14). The chip bench
+alone, which is what counts at a release, catches 19 and 19. The bench runs of
+both benches take about 20 s of simulation together. The five survivors are
+listed below with the reason that no test reaches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Reason
+   * - ``entry_slot`` of camera 1's stream lists never reset
+     - An entry is read only between the drain and tail pointers, which a reset clears, so every entry read after a reset was written after it
+   * - ``short_slot`` of the release queue never reset
+     - The same holds for the queue, which is read only at its head while it holds tuples
+   * - Camera 0's kill of entry 0 of the partner list at every commit that pairs
+     - The extra kill rewrites the tag of entry 0 and moves no pointer. Every entry is killed in its own right before the drain reads its tag, so the extra tag matters only for an entry still waiting for the drain. The drain needs at most 11 cycles, and good commits of one camera are at least 257 cycles apart
+   * - Queue tail bit 2 stuck at 1 in the decode for the second push at entry 7
+     - The extra write lands on entry 7 when the tail is at 2, and entry 7 then holds a tuple only when the queue holds 15 or more. Four cameras form at most four tuples in a row time of about 2,600 cycles while two leave, and a camera keeps at most seven partner rows waiting, so the queue is estimated to hold at most about 12 tuples before the last group of pushes
+   * - SRAM 3 read enable stuck at 1
+     - Writes to SRAM 3 then also load the macro's output, which the crossbar uses only for the word that a read left there, captured before the next access can change it
 
 Placed timing is reported at the slow corner with ideal clocks, 5% derate,
 0.3 ns of setup uncertainty and the scan flip-flops in place. The figures
