@@ -13,6 +13,13 @@ set_propagated_clock [all_clocks]
 global_connect
 
 source $::env(FASTROUTE_TCL)
+
+# Derate Metal2 and Metal3 as the partition's global route stage does
+# With the platform's derating of those layers alone, the ECO's global route sent wires up across the SRAMs on
+# Metal4, where the SRAMs' supply pins and the grid's vias leave no room (86 Metal4 shorts in run r19, and 1,547
+# violations after nine passes of a second ECO round, most of them shorts to VDD and VSS over the SRAMs)
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.3
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 # Nine iterations, as a round of the routing stage (route_round.tcl)
