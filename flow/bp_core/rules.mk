@@ -193,6 +193,7 @@ bp_core-route-round:
 # changes into the routed database, route them (route_eco_repair.tcl explains the three sessions). A round takes
 # the database $(2) and writes $(1); logs are named bp_core-route-eco$(3)-*.
 BP_CORE_ECO_INPUTS := $(BP_CORE_FLOW)/route_eco_repair.tcl $(BP_CORE_FLOW)/route_eco_apply.py \
+	$(BP_CORE_FLOW)/route_eco_guides.tcl $(BP_CORE_FLOW)/route_eco_guides.py $(BP_CORE_FLOW)/sram_guides.tcl \
 	$(BP_CORE_FLOW)/route_eco_route.tcl $(BP_CORE_FLOW)/route_round.tcl $(BP_CORE_FLOW)/snap.tcl $(BP_CORE_FLOW)/scan_ports.tcl \
 	flow/common/corner_spef.tcl
 # The ECO's route runs the router's first nine passes; a round of its later passes (route_round.tcl) follows
@@ -205,6 +206,11 @@ $(1): $(2) $(BP_CORE_ECO_INPUTS)
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_repair)
 	$$(call timed,bp_core-route-eco$(3)-apply,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_apply.py \
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_apply)
+	$$(call timed,bp_core-route-eco$(3)-guides,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_guides.tcl \
+		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_guides)
+	$$(call timed,bp_core-route-eco$(3)-guides-copy,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_guides.py \
+		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_guides_copy)
+	@grep -h "^route eco guides\|^route_eco_guides" $(BP_CORE)/logs/bp_core-route-eco$(3)-guides.log $(BP_CORE)/logs/bp_core-route-eco$(3)-guides-copy.log
 	$$(call timed,bp_core-route-eco$(3),$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_route.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3))
 	@grep -hE "^route eco|^route_eco_apply" $(BP_CORE)/logs/bp_core-route-eco$(3)-repair.log $(BP_CORE)/logs/bp_core-route-eco$(3)-apply.log
