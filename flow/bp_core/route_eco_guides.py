@@ -28,6 +28,32 @@ applied_db, applied = load(f"{RESULTS}/5_route_eco_applied.odb")
 guides_db, guided = load(f"{RESULTS}/5_route_eco_guides.odb")
 tech = applied_db.getTech()
 
+# Take the wires off nets whose guides cross an SRAM on Metal4 above its pin strips, as the routes of earlier
+# rounds could, since the router cannot mend those
+strip = 45 * applied.getDbUnitsPerMicron()
+srams = [inst.getBBox() for inst in applied.getInsts() if inst.getMaster().isBlock()]
+
+
+def crosses_sram(net):
+    for guide in net.getGuides():
+        if guide.getLayer().getName() != "Metal4":
+            continue
+        box = guide.getBox()
+        x = (box.xMin() + box.xMax()) // 2
+        y = (box.yMin() + box.yMax()) // 2
+        for sram in srams:
+            if sram.xMin() < x < sram.xMax() and sram.yMin() + strip < y < sram.yMax() - strip:
+                return True
+    return False
+
+
+crossing = 0
+for net in applied.getNets():
+    if not net.isSpecial() and net.getWire() is not None and crosses_sram(net):
+        odb.dbWire_destroy(net.getWire())
+        crossing += 1
+print(f"route_eco_guides: wires taken off {crossing} nets that crossed an SRAM on Metal4")
+
 # Copy the guides of every signal net without wires
 changed = 0
 copied = 0
