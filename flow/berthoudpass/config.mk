@@ -89,8 +89,9 @@ export CTS_BUF_DISTANCE = 400
 export PRE_CTS_TCL = $(FLOW_TOP)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TOP)/post_cts.tcl
-# Extraction gave hold up to 0.12 ns less than the tree stage repaired to (run r18: -0.017 ns at fast into bp_core after a 0.1 ns margin)
-export HOLD_SLACK_MARGIN = 0.15
+# Extraction gave hold up to 0.19 ns less than the tree and global route stages repaired to, on the path into
+# bp_core's lane0_valid pin (run r21 on run r19's views: at least +0.15 ns at global route, -0.040 ns at fast in sign-off)
+export HOLD_SLACK_MARGIN = 0.3
 
 # Global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP)/pre_global_route.tcl
