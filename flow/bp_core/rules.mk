@@ -196,11 +196,11 @@ BP_CORE_ECO_INPUTS := $(BP_CORE_FLOW)/route_eco_repair.tcl $(BP_CORE_FLOW)/route
 	$(BP_CORE_FLOW)/route_eco_guides.tcl $(BP_CORE_FLOW)/route_eco_guides.py $(BP_CORE_FLOW)/sram_guides.tcl \
 	$(BP_CORE_FLOW)/route_eco_route.tcl $(BP_CORE_FLOW)/route_round.tcl $(BP_CORE_FLOW)/snap.tcl $(BP_CORE_FLOW)/scan_ports.tcl \
 	flow/common/corner_spef.tcl
-# The ECO's route runs the router's first nine passes; two rounds of its later passes (route_round.tcl) follow
+# The ECO's route runs the router's first nine passes; a round of its later passes (route_round.tcl) follows.
+# Passes 10 to 15 took run r20 from 412 violations to 89 at about 1.5 minutes a pass; pass 16 then took 8
+# minutes for one.
 BP_CORE_ECO_ROUND_FROM ?= 10
 BP_CORE_ECO_ROUND_TO ?= 15
-BP_CORE_ECO_ROUND2_FROM ?= 16
-BP_CORE_ECO_ROUND2_TO ?= 24
 define BP_CORE_ECO_RULE
 $(1): $(2) $(BP_CORE_ECO_INPUTS)
 	cp $(2) $(BP_CORE_RESULTS)/5_route.odb
@@ -220,9 +220,6 @@ $(1): $(2) $(BP_CORE_ECO_INPUTS)
 	$$(call timed,bp_core-route-eco$(3)-round,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_round.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_round ROUTE_FROM=$(BP_CORE_ECO_ROUND_FROM) ROUTE_TO=$(BP_CORE_ECO_ROUND_TO))
 	@grep "^route_round" $(BP_CORE)/logs/bp_core-route-eco$(3)-round.log
-	$$(call timed,bp_core-route-eco$(3)-round2,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_round.tcl \
-		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_round2 ROUTE_FROM=$(BP_CORE_ECO_ROUND2_FROM) ROUTE_TO=$(BP_CORE_ECO_ROUND2_TO))
-	@grep "^route_round" $(BP_CORE)/logs/bp_core-route-eco$(3)-round2.log
 	$$(call timed,bp_core-route-eco$(3)-antennas,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_antennas.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_antennas)
 	@grep "^route_antennas" $(BP_CORE)/logs/bp_core-route-eco$(3)-antennas.log
