@@ -1,0 +1,85 @@
+r20 bp_core's second route ECO, on sign-off's corner parasitics
+===============================================================
+
+Run r19's routed database (``route_eco.odb``) went through a second round of
+the route ECO (``make build/bp_core/route_eco2.odb``), then the final stage,
+the routed views and ``bp_core``'s whole sign-off (``--record``). The ECO ran
+five times before its route converged; the record below gives each try.
+
+Correlation
+-----------
+
+Sign-off extracts the layout once and scales the capacitance for each corner:
+its SPEF files carry a C_UNIT of 1.12 pF at the slow corner and 0.88 pF at the
+fast one. The flow's extraction was nominal, so the first ECO read -0.792 ns on
+run r17's database where sign-off read -1.623 ns, and repaired against the
+smaller figure. The ECO now writes scaled copies of its extraction and reads
+one into each corner (``flow/common/corner_spef.tcl``), and scales the wire
+estimates of the nets that it changes likewise. On run r19's database it read
+setup -2.352 ns, exactly sign-off's figure. The routed views and the top's
+tree stage take the same scaling; ``bp_core``'s tree and global route stages
+do too, but have not run since.
+
+Repair
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at slow (ns)
+     - Hold (ns)
+   * - extracted, before
+     - -2.352
+     - \+0.065
+   * - 7 far registers and 10 SRAM clock pins given clock buffers
+     - -2.352
+     - -0.083
+   * - ``repair_design`` (116 slew and 17 fanout violations; 111 buffers, 28 resized)
+     - -2.378
+     - -0.083
+   * - ``repair_timing``, setup margin 0.25 ns, then hold
+     - \+0.171 (estimated on the changed nets)
+     - \+0.050
+
+The tree builder had hung five SRAM clock pins on each of two buffers across
+the partition (1.31 ns of slew at typical against 0.476), and left a few
+registers on trunk nets up to 748 um from their driver. Each now has a buffer
+of its own beside it. In all, 329 cells were added and 219 resized, and 1,305
+nets lost their wires.
+
+Routing the changes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Global route of the changed nets
+     - Detailed route
+   * - 1: platform derating, Metal4 derated 0.99 over the SRAMs
+     - among the wires that stay
+     - 1,488 violations after nine passes
+   * - 2: platform derating (Metal2 0.65, Metal3 0.5)
+     - 4,385 tracks of overflow, 2,732 on Metal4
+     - 1,547 after nine passes, most of them shorts to VDD and VSS over SRAMs
+   * - 3: the stage's derating (Metal2 0.25, Metal3 0.3)
+     - 3,674 tracks of overflow
+     - 1,496 after five passes, stopped
+   * - 4: no derating
+     - 1,778 tracks of overflow, 35 nets with Metal4 guides over the SRAMs
+     - stopped before detailed routing
+   * - 5: whole design routed globally with no wires in place
+     - 117 tracks of overflow, no net over the SRAMs
+     - 449 after eight passes, 89 after passes 10 to 15
+
+Among the wires that stay, global routing found the center column full and
+sent the changed nets (532 um long on average) up across the SRAMs on Metal4,
+whose supply pins and the grid's vias there leave no room. The three vertical
+lines of shorts in run r19 were nets of that kind. The ECO now routes the whole
+design globally with every wire taken off in memory
+(``route_eco_guides.tcl``), and gives only the changed nets those guides
+(``route_eco_guides.py``), together with the two nets that still crossed an
+SRAM from run r19. A second round of later passes (16 to 24) was tried: pass 16
+took 8 minutes to mend one violation, so it was stopped and the stage keeps
+one round.
