@@ -90,8 +90,9 @@ export PRE_CTS_TCL = $(FLOW_TOP)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TOP)/post_cts.tcl
 # Extraction gave hold up to 0.19 ns less than the tree and global route stages repaired to, on the path into
-# bp_core's lane0_valid pin (run r21 on run r19's views: at least +0.15 ns at global route, -0.040 ns at fast in sign-off)
-export HOLD_SLACK_MARGIN = 0.3
+# bp_core's lane0_valid pin (run r21: -0.040 ns at fast in sign-off). A margin of 0.3 ns stopped the tree stage on
+# run r20's views (RSZ-0060 after 2,597 hold buffers, 4,912 endpoints under the margin), so it stays at 0.15.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP)/pre_global_route.tcl
