@@ -268,6 +268,28 @@ the DRC count of the detailed router.
      - 239 router, 4 DRC
      - 59,757
      - 923,784
+   * - r20
+     - f5284e8
+     - ``bp_core``
+     - r19 after a second route ECO, final, views, sign-off (no antenna repair)
+     - -0.461 (sign-off, slow)
+     - -22 (sign-off)
+     - -0.057 (fast)
+     - 117 (ECO's global route)
+     - 89 router, 86 sign-off rules
+     - 60,085
+     - 931,321
+   * - r21
+     - 50c0d45
+     - ``berthoudpass``
+     - GDS on r19's routed views, sign-off without DRC, LVS and the bench
+     - \+0.531 (sign-off, slow)
+     - 0.000
+     - -0.040 (sign-off, fast)
+     - not reported
+     - not run
+     - 14,252
+     - 301,259
 
 Records
 -------
@@ -290,6 +312,8 @@ Records
 - `r17 bp_core routed to GDS and signed off, first pass <r17_bp_core_first_pass.rst>`_
 - `r18 top on bp_core's routed views, first full pass <r18_top_routed_core.rst>`_
 - `r19 bp_core after the route ECO, second pass <r19_bp_core_route_eco.rst>`_
+- `r20 bp_core's second route ECO, on sign-off's corner parasitics <r20_bp_core_eco_corners.rst>`_
+- `r21 top with scan-output buffers, on run r19's views <r21_top_scan_out_buffers.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.

@@ -83,3 +83,73 @@ design globally with every wire taken off in memory
 SRAM from run r19. A second round of later passes (16 to 24) was tried: pass 16
 took 8 minutes to mend one violation, so it was stopped and the stage keeps
 one round.
+
+Antenna repair then found 30 nets and inserted 51 diodes, but its detailed
+route slowed to about 8 minutes a pass (93 violations after five passes), and
+it was stopped so that the sign-off could run in this session. Run r20's
+database is therefore the round's database with fill cells, without the
+antenna repair, which the committed rule keeps.
+
+Sign-off
+--------
+
+``signoff run signoff/bp_core.toml --record`` without DRC, which runs
+separately with its own output folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r19
+     - r20
+   * - slack, func setup at slow
+     - -2.352 ns, 972 endpoints
+     - -0.461 ns, 155 endpoints, 22 ns in all
+       (``g_lane[2].u_write_port/read_pointer[1]`` to
+       ``u_xbar/g_bank[4].bank_din[24]``)
+   * - slack, hold
+     - met
+     - -0.024 ns at slow, -0.025 ns at typical, -0.057 ns at fast, on 1, 23
+       and 43 SRAM data inputs
+   * - electrical
+     - 484 pins over slew at slow, 24 outputs over 300 fF, SRAM clock pins
+       1.31 ns at typical
+     - 12 pins over slew at slow (worst 3.137 ns), 5 outputs over 300 fF
+       (worst 447.5 fF); SRAM clock pins pass
+   * - clocks
+     - one register clock pin at 214 ps at typical
+     - passes
+   * - routing (sign-off's count)
+     - 124
+     - 86: 37 Metal2 and 32 Metal4 shorts, 14 Metal2 spacing, 3 Metal3
+       shorts
+   * - antenna
+     - passes
+     - 30 nets (no antenna repair)
+   * - lvs
+     - 7 shorts
+     - 13 shorts, VDD to VSS among them
+   * - mutants
+     - 17 of 30
+     - passes (both benches)
+
+Structure, equivalence, RTL, crossings, placement, macros, grid, bench,
+coverage, gate-level simulation, power (62.6 mW) and IR drop pass. 60,085
+placed cells, 931,321 um2 of cells. Most routing violations lie in the
+crossbar at x 990 to 1,060 um, y 1,000 to 1,130 um; the Metal4 shorts to VDD
+are one net (``net5579``) running up across bank 7's SRAM at x 1,678 um,
+although no guide of the route session crossed an SRAM there.
+
+The hold misses are new and sit on SRAM data inputs, whose clocks now come
+through the SRAM clock buffers; the repair had reached +0.050 ns on its
+estimates. The remaining setup paths run from the write ports' read pointers
+through the crossbar to the bank data registers, as in run r19.
+
+.. image:: img/r20_bp_core_final.png
+   :width: 60%
+
+Not run: the top on these views. Its tree stage, with a hold margin of 0.3 ns
+at the time, stopped on RSZ-0060 after 2,597 hold buffers (4,912 endpoints
+under the margin, the worst -3.007 ns at ``u_lane1/lane_data[55]`` SCD), and
+there was no time to find why these views give the top so many more hold
+misses than run r19's did in run r21.
