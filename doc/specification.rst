@@ -1258,16 +1258,19 @@ The following points are not settled yet.
   list structure with fewer cells, which keeps the pairing rules of
   *BerthoudPass-HLA interface* (section Pairing) and the four grants a cycle, is
   open.
-- ``bp_core`` misses setup by 2.352 ns at slow on its routed database after
-  the route ECO, and meets hold (run r19); before the ECO setup missed by
-  1.623 ns and hold by 0.517 ns (run r17). Whether the slot manager's and the
-  crossbar's paths need RTL changes is open.
+- ``bp_core`` misses setup by 0.461 ns at slow on 155 endpoints, from the
+  write ports' read pointers through the crossbar to the bank data registers,
+  and hold by up to 0.057 ns at fast on SRAM data inputs, after a second route
+  ECO that times each corner on sign-off's scaled parasitics (run r20; after
+  the first ECO setup missed by 2.352 ns, run r19). The RTL is frozen; the
+  next ``bp_core`` run from the tree stage on, with the same corner scaling,
+  is expected to decide whether these paths can close without an RTL change.
 - ``bp_core``'s detailed routing is not clean (*Design review*, row S5).
   Global routing leaves 38 tracks of overflow (run r16). The router's
-  violations crowded the crossbar at the center of the column, where its cells
-  carry 17 to 20 signal pins per 100 um2 against 12 to 15 around (run r17);
-  after the route ECO 239 remain, most where signal wires cross the SRAMs'
-  Metal4 supply pins (run r19).
+  violations crowd the crossbar at the center of the column, where its cells
+  carry 17 to 20 signal pins per 100 um2 against 12 to 15 around (run r17).
+  After the second route ECO 89 router violations and 13 LVS shorts remain,
+  and its antenna repair did not run to its end (run r20).
 - The outline is derived again in every run, so it follows the top's netlist at
   ``LANE_FIFO_DEPTH`` 4 and ``bp_core``'s placed database until it is frozen
   with the RTL.
