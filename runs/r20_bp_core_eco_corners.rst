@@ -93,8 +93,9 @@ antenna repair, which the committed rule keeps.
 Sign-off
 --------
 
-``signoff run signoff/bp_core.toml --record`` without DRC, which runs
-separately with its own output folder.
+``signoff run signoff/bp_core.toml --record`` without DRC, which ran
+separately with its own output folder (58 minutes) and found 11 Metal2 spacing
+violations (M2.b), against 4 in run r19.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +133,9 @@ separately with its own output folder.
    * - mutants
      - 17 of 30
      - passes (both benches)
+   * - drc
+     - 4
+     - 11, all M2.b
 
 Structure, equivalence, RTL, crossings, placement, macros, grid, bench,
 coverage, gate-level simulation, power (62.6 mW) and IR drop pass. 60,085

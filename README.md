@@ -108,8 +108,8 @@ Open:
   as the extra one, has not been tried.
 - The chip's DRC and LVS: `bp_core`'s routing violations fail both. The chip
   GDS of runs r18 and r21 holds the `bp_core` of runs r17 and r19, and the
-  chip's own DRC has not run to its end. `bp_core`'s DRC of run r20 is in its
-  record where it ended in time.
+  chip's own DRC has not run to its end. `bp_core` alone has 11 DRC
+  violations (Metal2 space) and 13 LVS shorts in run r20.
 - The output drive is not chosen (review row S3). The window report on the
   routed chip holds with the 30 mA pads with at least 0.496 ns of margin at
   slow; the output bank simulation (`make sso`) found the window held with
