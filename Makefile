@@ -34,10 +34,12 @@ model:
 test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
-# Bench, design description and mutants of the chip, which also test bp_core where it stands
+# Bench, design description and mutants of the chip, which also test bp_core where it stands, then bp_core's own
+# bench (tb/bp_core_tb.sv), coverage and mutants
 BENCH_JOBS ?= 10
 bench:
 	$(SIGNOFF) run signoff/berthoudpass.toml --only lock,design,bench,mutants -j $(BENCH_JOBS) --out $(BUILD)/signoff/berthoudpass.bench
+	$(SIGNOFF) run signoff/bp_core.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out $(BUILD)/signoff/bp_core.bench
 
 # Every check that CI runs, each level adding its own to CI_TARGETS in its rules.mk
 ci:

@@ -63,16 +63,3 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# bp_core on its own ports: lanes driven cycle by cycle, every output checked in every cycle
-[[extra_bench]]
-top = "bp_core_tb"
-files = ["tb/bp_tb_pkg.sv", "tb/bp_output_monitor.sv", "tb/bp_lane_source.sv", "tb/bp_core_tb.sv"]
-plusargs = [
-  "+test=resets",
-  "+test=ages",
-  "+test=lane_resets",
-  "+test=quota",
-  "+test=release_order",
-  "+test=grants",
-  "+test=scattered_slots"
-]

@@ -433,6 +433,25 @@ module bp_core_tb;
     probe_quotas();
   endtask
 
+  // Workload: the chip bench's own, all four cameras at once, each trailing exposure six rows
+  // behind its lead, so that slot requests meet in one cycle and tuples queue four deep. Its
+  // activity gives the partition's power.
+  task automatic run_workload();
+    int tuples;
+    tuples = 20;
+    note($sformatf("%0d tuples a camera, all four cameras at once", tuples));
+    for (int cam = 0; cam < 4; cam++) queue_stream(cam, 0, tuples, 6, 1);
+    for (int cam = 0; cam < 4; cam++) begin
+      wait_camera_idle(cam);
+      note($sformatf("camera %0d has sent its rows, %0d tuples out so far", cam, model.tuples_seen));
+    end
+    wait_quiet();
+    check_status("after the workload");
+    for (int cam = 0; cam < 4; cam++)
+      if (drop_count[cam] != 0) model.fail($sformatf("camera %0d dropped %0d rows of the workload", cam, drop_count[cam]));
+    if (model.tuples_seen != 4 * tuples) model.fail($sformatf("%0d tuples sent, expected %0d", model.tuples_seen, 4 * tuples));
+  endtask
+
   // Lane resets of nine waiting rows
   task automatic lane_reset_lists(int cam);
     for (int fill = 0; fill < 3; fill++) begin
@@ -672,7 +691,7 @@ module bp_core_tb;
     reset_seen = 0;
     watchdog_ns = 8.0e6;
     clear_counts();
-    if (!$value$plusargs("test=%s", test_name)) test_name = "resets";
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     note($sformatf("test %s, seed %0d", test_name, seed));
@@ -686,6 +705,7 @@ module bp_core_tb;
     #200;
 
     case (test_name)
+      "workload": run_workload();
       "resets": run_resets();
       "ages": run_ages();
       "lane_resets": run_lane_resets();
