@@ -150,11 +150,19 @@ berthoudpass-congestion: $(BERTHOUDPASS)/grt.odb
 
 # Detailed routing with antenna repair, then fill cells
 $(BERTHOUDPASS)/stamps/route: $(BERTHOUDPASS)/stamps/grt FORCE
-	$(call content_stamp,$< $(BERTHOUDPASS_FLOW)/config.mk)
+	$(call content_stamp,$< $(BERTHOUDPASS_FLOW)/config.mk $(BERTHOUDPASS_FLOW)/route_hold_find.tcl \
+		$(BERTHOUDPASS_FLOW)/route_hold_eco.tcl flow/common/corner_spef.tcl)
 
+# Then a hold ECO on the extracted wires (route_hold_find.tcl lists, route_hold_eco.tcl mends)
 $(BERTHOUDPASS)/route.odb: $(BERTHOUDPASS)/stamps/route $(BERTHOUDPASS)/grt.odb
 	$(call timed,berthoudpass-route,$(BERTHOUDPASS),$(BERTHOUDPASS_ORFS) do-5_2_route)
 	@grep -E "DRT-0199|Number of violations|antenna" $(BERTHOUDPASS)/logs/berthoudpass-route.log | tail -n 6
+	$(call timed,berthoudpass-route-hold-find,$(BERTHOUDPASS),$(BERTHOUDPASS_ORFS) run \
+		RUN_SCRIPT=$(abspath $(BERTHOUDPASS_FLOW))/route_hold_find.tcl RUN_LOG_NAME_STEM=5_2_route_hold_find)
+	@grep -E "^route hold eco( before|: [0-9]+ endpoints)" $(BERTHOUDPASS)/logs/berthoudpass-route-hold-find.log
+	$(call timed,berthoudpass-route-hold-eco,$(BERTHOUDPASS),$(BERTHOUDPASS_ORFS) run \
+		RUN_SCRIPT=$(abspath $(BERTHOUDPASS_FLOW))/route_hold_eco.tcl RUN_LOG_NAME_STEM=5_2_route_hold_eco)
+	@grep "^route hold eco" $(BERTHOUDPASS)/logs/berthoudpass-route-hold-eco.log
 	$(call timed,berthoudpass-fill-cells,$(BERTHOUDPASS),$(BERTHOUDPASS_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(BERTHOUDPASS_RESULTS)/5_route.odb $@
 

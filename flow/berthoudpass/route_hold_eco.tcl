@@ -1,0 +1,119 @@
+# Top hold ECO on the detailed route, second session: delay cells
+#
+# Puts the delay cells that route_hold_find.tcl listed in front of their
+# endpoints. Only the new cells move; the nets they touch lose their wires and
+# are routed again, the rest keep theirs: a global route of the whole design
+# gives the guides, then detailed routing. With nothing listed the database is
+# written as read.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set cell_name [expr {[info exists ::env(ROUTE_HOLD_CELL)] ? $::env(ROUTE_HOLD_CELL) : "sg13g2_dlygate4sd3_1"}]
+set master [$db findMaster $cell_name]
+if {$master eq "NULL"} {
+  error "route hold eco: no cell $cell_name"
+}
+
+# The router reads back some wires that it wrote itself as diagonal (DRT-1010), among the nets whose paths hold an
+# extended point, where it reached the pins of pads and of bp_core off its tracks. All such nets are routed again
+# if the ECO routes: in trials on the top of run r20's views, taking off only the nets whose paths start on an
+# extended point (263) still left the router a net to refuse.
+set extended_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      lappend extended_nets $net
+      break
+    }
+  }
+}
+
+set channel [open $::env(RESULTS_DIR)/5_route_hold_eco.txt]
+set entries [split [string trim [read $channel]] "\n"]
+close $channel
+set added 0
+set touched {}
+foreach entry $entries {
+  if {$entry eq ""} {
+    continue
+  }
+  lassign $entry inst_name term_name cells
+  set endpoint [$block findInst $inst_name]
+  if {$endpoint eq "NULL"} {
+    error "route hold eco: no instance $inst_name"
+  }
+  set iterm [$endpoint findITerm $term_name]
+  if {$iterm eq "NULL"} {
+    error "route hold eco: no pin $term_name on $inst_name"
+  }
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend touched $net
+  $iterm disconnect
+  set from $net
+  for {set k 0} {$k < $cells} {incr k} {
+    set inst [odb::dbInst_create $block $master "route_hold_eco_$added"]
+    set out [odb::dbNet_create $block "route_hold_eco_net_$added"]
+    [$inst findITerm A] connect $from
+    [$inst findITerm X] connect $out
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend touched $out
+    set from $out
+    incr added
+  }
+  $iterm connect $from
+}
+puts "route hold eco: $added delay cells added"
+
+if {$added > 0} {
+  # Only the new cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[string match route_hold_eco_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach net $extended_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route hold eco: wires taken off [llength $extended_nets] nets whose paths hold an extended point"
+  # Guides for every net from a global route of the whole design; the nets that kept their wires keep them in
+  # detailed routing. The global router's incremental mode around the edits was tried first, before the nets
+  # with extended points were found, and detailed routing refused it as well (DRT-1010); it was not tried again.
+  source $::env(FASTROUTE_TCL)
+  global_route -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hold_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter 10 -verbose 1
+  if {![design_is_routed]} {
+    error "Design has unrouted nets."
+  }
+  set channel [open $::env(REPORTS_DIR)/5_route_hold_eco_drc.rpt]
+  puts "route hold eco: [regexp -all -line {^\s*violation type:} [read $channel]] routing violations"
+  close $channel
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
