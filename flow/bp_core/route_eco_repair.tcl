@@ -156,7 +156,10 @@ set setup_margin [expr {[info exists ::env(ROUTE_ECO_SETUP_MARGIN)] ? $::env(ROU
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.05 -verbose
+# Hold margin: in run r20 the repair's estimate was +0.050 ns and sign-off read -0.057 ns at fast on SRAM data
+# inputs (the SRAM clock buffers' routed input wires came out slower than estimated), so 0.15 ns
+set hold_margin [expr {[info exists ::env(ROUTE_ECO_HOLD_MARGIN)] ? $::env(ROUTE_ECO_HOLD_MARGIN) : 0.15}]
+repair_timing -hold -hold_margin $hold_margin -verbose
 report_eco_slack "repaired, placement estimates on the changed nets"
 
 # Move only new and resized cells

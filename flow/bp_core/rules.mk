@@ -197,6 +197,8 @@ BP_CORE_ECO_INPUTS := $(BP_CORE_FLOW)/route_eco_repair.tcl $(BP_CORE_FLOW)/route
 	$(BP_CORE_FLOW)/route_eco_route.tcl $(BP_CORE_FLOW)/route_round.tcl $(BP_CORE_FLOW)/snap.tcl $(BP_CORE_FLOW)/scan_ports.tcl \
 	flow/common/corner_spef.tcl
 # The ECO's route runs the router's first nine passes; a round of its later passes (route_round.tcl) follows.
+# The antenna step repairs once and routes six passes: in run r20 passes 1 to 5 took 8 minutes in all and
+# each later one about 8 minutes for a few violations.
 # Passes 10 to 15 took run r20 from 412 violations to 89 at about 1.5 minutes a pass; pass 16 then took 8
 # minutes for one.
 BP_CORE_ECO_ROUND_FROM ?= 10
@@ -221,7 +223,7 @@ $(1): $(2) $(BP_CORE_ECO_INPUTS)
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_round ROUTE_FROM=$(BP_CORE_ECO_ROUND_FROM) ROUTE_TO=$(BP_CORE_ECO_ROUND_TO))
 	@grep "^route_round" $(BP_CORE)/logs/bp_core-route-eco$(3)-round.log
 	$$(call timed,bp_core-route-eco$(3)-antennas,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_antennas.tcl \
-		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_antennas)
+		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_antennas MAX_REPAIR_ANTENNAS_ITER_DRT=1 ROUTE_ROUND_ITERATIONS=6)
 	@grep "^route_antennas" $(BP_CORE)/logs/bp_core-route-eco$(3)-antennas.log
 	$$(call timed,bp_core-route-eco$(3)-fill,$(BP_CORE),$(BP_CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(BP_CORE_RESULTS)/5_route.odb $(1)
@@ -232,7 +234,7 @@ $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco3.odb,$(BP_CORE)/route_eco2.o
 
 # Extraction, final reports and the GDS with the SRAMs merged
 # BP_CORE_ROUTE_ECO is the number of timing ECO rounds on the routed database, 0 to 3
-BP_CORE_ROUTE_ECO ?= 2
+BP_CORE_ROUTE_ECO ?= 3
 BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3).odb
 ifeq ($(BP_CORE_ROUTE_ECO),0)
 BP_CORE_ROUTED := $(BP_CORE)/route.odb
