@@ -140,6 +140,34 @@ for port in placed.getBTerms():
             term.connect(net)
         counts["reconnected"] += 1
 
+# Nets that the last detailed route left in violation, when ROUTE_ECO_RIP_REPORT names its report: their wires
+# go too, so that they are routed again on the guides of the whole-design global route
+ripped = 0
+rip_report = os.environ.get("ROUTE_ECO_RIP_REPORT", "")
+if rip_report:
+    if not os.path.isfile(rip_report):
+        fail(f"no routing report {rip_report}")
+    names = set()
+    violations = 0
+    with open(rip_report) as report:
+        for line in report:
+            if line.startswith("violation type:"):
+                violations += 1
+            elif line.strip().startswith("srcs:"):
+                names.update(src[4:] for src in line.split()[1:] if src.startswith("net:"))
+    if violations == 0:
+        fail(f"{rip_report} lists no violation")
+    for name in sorted(names):
+        net = routed.findNet(name)
+        if net is None:
+            fail(f"{rip_report} names net {name}, which the database does not hold")
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if net.getWire() is not None:
+            ripped += 1
+        strip(net)
+    print(f"route_eco_apply: {violations} violations in {rip_report}, wires taken off {ripped} of their signal nets")
+
 # Nets left without a pin go
 empty = 0
 for net in list(routed.getNets()):

@@ -143,24 +143,29 @@ foreach inst [$block getInsts] {
 puts "route eco: $sram_buffers SRAM clock pins given a buffer"
 report_eco_slack "SRAM clock buffers"
 
-# Repair setup with the scan controls held low, then hold with them free
+# Repair setup with the scan controls held low, then hold with them free; a round with ROUTE_ECO_REPAIR = 0 only
+# routes again (the nets that route_eco_apply.py takes off)
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
-# Slew and capacitance first, on the extracted wires: run r19 had 484 pins over slew at slow, and long nets on
-# small drivers took up to 1.7 ns a stage on its worst path
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-report_eco_slack "after repair_design"
-# The nets that the repair changes are estimated from placement, and in run r19 they came out longer once
-# routed (repair +0.051 ns, sign-off -2.352 ns): repair setup with a margin for that
-set setup_margin [expr {[info exists ::env(ROUTE_ECO_SETUP_MARGIN)] ? $::env(ROUTE_ECO_SETUP_MARGIN) : 0.25}]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-unset_case_analysis [get_ports {scan_en test_mode}]
-# Hold margin: in run r20 the repair's estimate was +0.050 ns and sign-off read -0.057 ns at fast on SRAM data
-# inputs (the SRAM clock buffers' routed input wires came out slower than estimated), so 0.15 ns
-set hold_margin [expr {[info exists ::env(ROUTE_ECO_HOLD_MARGIN)] ? $::env(ROUTE_ECO_HOLD_MARGIN) : 0.15}]
-repair_timing -hold -hold_margin $hold_margin -verbose
-report_eco_slack "repaired, placement estimates on the changed nets"
+if {[info exists ::env(ROUTE_ECO_REPAIR)] && !$::env(ROUTE_ECO_REPAIR)} {
+  puts "route eco: no repair in this round"
+} else {
+  # Slew and capacitance first, on the extracted wires: run r19 had 484 pins over slew at slow, and long nets on
+  # small drivers took up to 1.7 ns a stage on its worst path
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  report_eco_slack "after repair_design"
+  # The nets that the repair changes are estimated from placement, and in run r19 they came out longer once
+  # routed (repair +0.051 ns, sign-off -2.352 ns): repair setup with a margin for that
+  set setup_margin [expr {[info exists ::env(ROUTE_ECO_SETUP_MARGIN)] ? $::env(ROUTE_ECO_SETUP_MARGIN) : 0.25}]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  # Hold margin: in run r20 the repair's estimate was +0.050 ns and sign-off read -0.057 ns at fast on SRAM data
+  # inputs (the SRAM clock buffers' routed input wires came out slower than estimated), so 0.15 ns
+  set hold_margin [expr {[info exists ::env(ROUTE_ECO_HOLD_MARGIN)] ? $::env(ROUTE_ECO_HOLD_MARGIN) : 0.15}]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  report_eco_slack "repaired, placement estimates on the changed nets"
+}
 
 # Move only new and resized cells
 foreach inst [$block getInsts] {

@@ -113,7 +113,7 @@ bp_core-clean:
 	rm -rf $(BP_CORE)/orfs $(BP_CORE)/stamps $(BP_CORE)/*.odb $(BP_CORE)/synth.v
 
 # Clock tree, with setup and hold repair against the propagated clock
-.PHONY: bp_core-cts bp_core-grt bp_core-route-start bp_core-route bp_core-route-eco bp_core-route-eco2 bp_core-route-eco3 bp_core-final bp_core-views
+.PHONY: bp_core-cts bp_core-grt bp_core-route-start bp_core-route bp_core-route-eco bp_core-route-eco2 bp_core-route-eco3 bp_core-route-eco4 bp_core-final bp_core-views
 bp_core-cts: $(BP_CORE)/cts.odb
 bp_core-grt: $(BP_CORE)/grt.odb
 bp_core-route-start: $(BP_CORE)/route_start.odb
@@ -121,6 +121,7 @@ bp_core-route: $(BP_CORE)/route.odb
 bp_core-route-eco: $(BP_CORE)/route_eco.odb
 bp_core-route-eco2: $(BP_CORE)/route_eco2.odb
 bp_core-route-eco3: $(BP_CORE)/route_eco3.odb
+bp_core-route-eco4: $(BP_CORE)/route_eco4.odb
 bp_core-final: $(BP_CORE)/final.odb $(BP_CORE)/final.gds
 bp_core-views: $(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(BP_CORE)/final/bp_core_fast.lib \
 	$(BP_CORE)/final/bp_core_typ.lib
@@ -207,9 +208,9 @@ define BP_CORE_ECO_RULE
 $(1): $(2) $(BP_CORE_ECO_INPUTS)
 	cp $(2) $(BP_CORE_RESULTS)/5_route.odb
 	$$(call timed,bp_core-route-eco$(3)-repair,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_repair.tcl \
-		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_repair)
+		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_repair $(4))
 	$$(call timed,bp_core-route-eco$(3)-apply,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_apply.py \
-		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_apply)
+		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_apply $(4))
 	$$(call timed,bp_core-route-eco$(3)-guides,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_guides.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_guides)
 	$$(call timed,bp_core-route-eco$(3)-guides-copy,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_guides.py \
@@ -231,11 +232,16 @@ endef
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco.odb,$(BP_CORE)/route.odb,))
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco2.odb,$(BP_CORE)/route_eco.odb,2))
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco3.odb,$(BP_CORE)/route_eco2.odb,3))
+# A fourth round only routes again: no repair, and the nets that round 3's last detailed route left in violation
+# lose their wires too (in run r22 a net across bank 7's SRAM on Metal4 shorted to its supplies, as it had since
+# run r17, and one at the south edge shorted VDD to VSS in LVS)
+$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco4.odb,$(BP_CORE)/route_eco3.odb,4,ROUTE_ECO_REPAIR=0 \
+	ROUTE_ECO_RIP_REPORT=$(BP_CORE_WORK)/reports/ihp-sg13g2/bp_core/base/5_route_drc.rpt))
 
 # Extraction, final reports and the GDS with the SRAMs merged
-# BP_CORE_ROUTE_ECO is the number of timing ECO rounds on the routed database, 0 to 3
-BP_CORE_ROUTE_ECO ?= 3
-BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3).odb
+# BP_CORE_ROUTE_ECO is the number of ECO rounds on the routed database, 0 to 4
+BP_CORE_ROUTE_ECO ?= 4
+BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3 route_eco4).odb
 ifeq ($(BP_CORE_ROUTE_ECO),0)
 BP_CORE_ROUTED := $(BP_CORE)/route.odb
 endif
