@@ -51,6 +51,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_TOP)/size.tcl
 export FOOTPRINT_TCL = $(FLOW_TOP)/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_TOP)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_TOP)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_TOP)/rows.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_TOP)/regions.tcl
 export PDN_TCL = $(FLOW_TOP)/pdn.tcl
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl

@@ -67,7 +67,8 @@ $(BERTHOUDPASS)/synth.odb: $(BERTHOUDPASS)/stamps/synth
 $(BERTHOUDPASS)/stamps/floorplan: $(BERTHOUDPASS)/stamps/synth FORCE
 	$(call content_stamp,$< $(BP_CORE_DIR)/place.odb $(BERTHOUDPASS_FLOW)/config.mk $(BERTHOUDPASS_FLOW)/size.tcl \
 		$(BERTHOUDPASS_FLOW)/pad_ring.tcl $(BERTHOUDPASS_FLOW)/scan.tcl $(BERTHOUDPASS_FLOW)/macro_place.tcl \
-		$(BERTHOUDPASS_FLOW)/regions.tcl $(BERTHOUDPASS_FLOW)/pdn.tcl flow/common/tracks.tcl flow/common/fastroute.tcl)
+		$(BERTHOUDPASS_FLOW)/regions.tcl $(BERTHOUDPASS_FLOW)/rows.tcl $(BERTHOUDPASS_FLOW)/pdn.tcl flow/common/tracks.tcl \
+		flow/common/fastroute.tcl)
 
 $(BERTHOUDPASS)/floorplan.odb: $(BERTHOUDPASS)/stamps/floorplan $(BERTHOUDPASS)/synth.odb
 	$(call timed,berthoudpass-floorplan,$(BERTHOUDPASS),$(BERTHOUDPASS_ORFS) do-floorplan)
