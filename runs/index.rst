@@ -290,6 +290,28 @@ the DRC count of the detailed router.
      - not run
      - 14,252
      - 301,259
+   * - r22
+     - 9b55d44
+     - ``bp_core``
+     - r20 after a third route ECO, final, views, sign-off, DRC
+     - -0.663 (sign-off, slow)
+     - -22.05 (sign-off)
+     - \+0.012 (sign-off)
+     - not reported
+     - 48 router, 50 sign-off rules, 2 DRC
+     - 60,680
+     - 940,781
+   * - r23
+     - 9b55d44
+     - ``berthoudpass``
+     - GDS on r22's routed views, sign-off without DRC
+     - \+0.573 (sign-off, slow)
+     - 0.000
+     - \+0.096 (sign-off, fast)
+     - not reported
+     - 0 router, DRC not run
+     - 14,266
+     - 301,744
 
 Records
 -------
@@ -314,6 +336,8 @@ Records
 - `r19 bp_core after the route ECO, second pass <r19_bp_core_route_eco.rst>`_
 - `r20 bp_core's second route ECO, on sign-off's corner parasitics <r20_bp_core_eco_corners.rst>`_
 - `r21 top with scan-output buffers, on run r19's views <r21_top_scan_out_buffers.rst>`_
+- `r22 bp_core's third route ECO, and its own bench as the main one <r22_bp_core_third_eco.rst>`_
+- `r23 top on run r22's views, whole sign-off without DRC <r23_top_on_r22_views.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.
