@@ -1251,8 +1251,8 @@ The following points are not settled yet.
   the 30 mA pads, and with the 16 mA pads by a smaller settle margin (0.24 ns
   against 0.42 ns at slow), with an I/O ground bounce of 0.23 V at slow and
   1.06 V at fast for either. No IOVDD and IOVSS pair has to be added. On the
-  routed chip of run r18 the window report holds with the 30 mA pads (at least
-  3.996 ns settled before and 3.918 ns held after ``out_clk`` at slow). The
+  routed chip of run r23 the window report holds with the 30 mA pads (at least
+  4.074 ns settled before and 3.896 ns held after ``out_clk`` at slow). The
   lowest drive that meets the output window report on the routed chip will be
   taken, which may change the output pad type given in *BerthoudPass-HLA
   interface* (section Pins).
@@ -1260,19 +1260,21 @@ The following points are not settled yet.
   list structure with fewer cells, which keeps the pairing rules of
   *BerthoudPass-HLA interface* (section Pairing) and the four grants a cycle, is
   open.
-- ``bp_core`` misses setup by 0.461 ns at slow on 155 endpoints, from the
-  write ports' read pointers through the crossbar to the bank data registers,
-  and hold by up to 0.057 ns at fast on SRAM data inputs, after a second route
-  ECO that times each corner on sign-off's scaled parasitics (run r20; after
-  the first ECO setup missed by 2.352 ns, run r19). The RTL is frozen; the
-  next ``bp_core`` run from the tree stage on, with the same corner scaling,
-  is expected to decide whether these paths can close without an RTL change.
-- ``bp_core``'s detailed routing is not clean (*Design review*, row S5).
-  Global routing leaves 38 tracks of overflow (run r16). The router's
-  violations crowd the crossbar at the center of the column, where its cells
-  carry 17 to 20 signal pins per 100 um2 against 12 to 15 around (run r17).
-  After the second route ECO 89 router violations and 13 LVS shorts remain,
-  and its antenna repair did not run to its end (run r20).
+- ``bp_core`` misses setup by 0.660 ns at slow on 169 endpoints (run r24;
+  run r20 -0.461 ns, run r22 -0.663 ns), and hold by 0.019 ns at fast on 12
+  SRAM data inputs. The worst paths run from the write ports' read pointers
+  through the crossbar to the bank data registers, which sit beside their
+  SRAMs, about 1,170 um from the crossbar gates that feed them. Route ECO
+  rounds do not close them: the nets that each round changes come out longer
+  once routed than its estimates. The RTL is frozen; the next ``bp_core`` run
+  from placement, with the bank data registers or buffers on their inputs in
+  the column and the per-corner wire scaling from the tree stage on, is
+  expected to decide whether these paths can close without an RTL change.
+- ``bp_core``'s detailed routing (*Design review*, row S5): after a fourth
+  route ECO round that routed again the nets left in violation, the router
+  reports none; sign-off finds one short, VSS to a pair-data pin at the south
+  edge, which is also the one LVS short, and two nets over the antenna ratio
+  (run r24).
 - The outline is derived again in every run, so it follows the top's netlist at
   ``LANE_FIFO_DEPTH`` 4 and ``bp_core``'s placed database until it is frozen
   with the RTL.
