@@ -1,10 +1,18 @@
 # Power grid
 
-# Split the rows that cross bp_core into their parts beside it. The row cutting
-# after macro placement left every 21st row or so whole, and their Metal1 rails
-# then ran through bp_core and shorted to its own rails.
+# Split the rows that cross bp_core, or come within 2 um of it, into their parts
+# beside it, 2 um clear of its edges as rows.tcl cuts the others. The row
+# cutting after macro placement left every 21st row or so whole (ODB-0386: a
+# row that holds a placed instance is not cut), and their Metal1 rails then ran
+# through bp_core and shorted to its own rails. Split at its very edges, these
+# rows let 54 cells of the top abut bp_core in run r25, and sign-off's LVS of
+# run r23 found the top's wires touching bp_core's own Metal1 there.
 set block [ord::get_db_block]
-set partition [[$block findInst u_core] getBBox]
+set halo [expr { 2 * [$block getDbUnitsPerMicron] }]
+set core_box [[$block findInst u_core] getBBox]
+set partition [odb::Rect]
+$partition init [expr { [$core_box xMin] - $halo }] [expr { [$core_box yMin] - $halo }] \
+  [expr { [$core_box xMax] + $halo }] [expr { [$core_box yMax] + $halo }]
 set split 0
 foreach row [$block getRows] {
   set box [$row getBBox]
