@@ -312,6 +312,28 @@ the DRC count of the detailed router.
      - 0 router, DRC not run
      - 14,266
      - 301,744
+   * - r24
+     - 68627df
+     - ``bp_core``
+     - r22 after a fourth route ECO (routing only), final, views, sign-off
+     - -0.660 (sign-off, slow)
+     - -22.06 (sign-off)
+     - -0.019 (sign-off, fast)
+     - not reported
+     - 0 router, 1 sign-off short
+     - 60,689
+     - 940,830
+   * - r25
+     - d53fb9b
+     - ``berthoudpass``
+     - GDS on r24's routed views, sign-off without DRC, bench, coverage, mutants
+     - \+0.566 (sign-off, slow)
+     - 0.000
+     - \+0.110 (sign-off, fast)
+     - not reported
+     - 0 router, DRC not run
+     - 14,254
+     - 301,551
 
 Records
 -------
@@ -338,6 +360,8 @@ Records
 - `r21 top with scan-output buffers, on run r19's views <r21_top_scan_out_buffers.rst>`_
 - `r22 bp_core's third route ECO, and its own bench as the main one <r22_bp_core_third_eco.rst>`_
 - `r23 top on run r22's views, whole sign-off without DRC <r23_top_on_r22_views.rst>`_
+- `r24 bp_core's fourth route ECO: the violating nets routed again <r24_bp_core_route_again.rst>`_
+- `r25 top on run r24's views, rows cut clear of bp_core <r25_top_on_r24_views.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.
