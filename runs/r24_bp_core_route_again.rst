@@ -53,7 +53,7 @@ Sign-off
        (worst 445 fF)
    * - drc
      - 2, both M2.b at the pair-data pins
-     - DRC24
+     - 2, the same two M2.b at the pair-data pins
 
 Structure, equivalence, RTL, crossings, placement, macros, grid, corners,
 parasitics, clocks, constraints, exceptions, bench, coverage, mutants (26 of

@@ -23,8 +23,8 @@ commit message.
 
 ## Targets and results
 
-Figures for `bp_core` come from run r24 (its fourth route ECO, sign-off on
-commit 68627df) and run r22 (DRC), for the top from run r25 (build on commit d53fb9b, sign-off on a3dee12 without DRC, bench, coverage and mutants) and run r23 (those three, on 9b55d44), flat figures
+Figures for `bp_core` come from run r24 (its fourth route ECO, sign-off and
+DRC on commit 68627df), for the top from run r25 (build on commit d53fb9b, sign-off on a3dee12 without DRC, bench, coverage and mutants) and run r23 (those three, on 9b55d44), flat figures
 from `make reports` on run r25's top with run r24's `bp_core` (commit a3dee12),
 the output bank from `make sso` (commit e138620), and bench figures from the
 sign-off runs' benches with `LANE_FIFO_DEPTH` = 4.
@@ -84,8 +84,8 @@ Open:
   round, which routed again the 15 nets that the third left in violation
   (among them `net5579`, across bank 7's SRAM on Metal4 since run r17).
   Sign-off finds one short, VSS to `pair_data[23]` at its pin on the south
-  edge, which is also its one LVS short; run r22's DRC found two Metal2 spacing
-  violations at the pair-data pins there. Two nets are over the antenna ratio.
+  edge, which is also its one LVS short; its DRC (runs r22 and r24) finds two Metal2
+  spacing violations at the pair-data pins there. Two nets are over the antenna ratio.
   The committed routing stage has not run through from `route_start.odb` in
   one piece; the databases signed off came from its steps run in turn, as
   their records say.
