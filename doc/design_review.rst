@@ -251,7 +251,10 @@ of the plan but has not been produced yet.
        mouth, more than a 60 um channel holds, so each channel is 80 um tall,
        each lane's pins are split over three openings and the north band has
        rows only in the column (54, and 38 in run r16). Detailed routing
-       still converges slowly in the crossbar at the column's center.
+       converges slowly in the crossbar at the column's center; after four
+       route ECO rounds the router reports no violation (run r24), and
+       sign-off finds one short at a pair-data pin on the south edge.
      - Global route and congestion map of ``bp_core`` (runs r02, r03, r05,
-       r10, r12, r14 and r16). Detailed route (run r16, not ended)
-     - Fixed at global route, detailed route open
+       r10, r12, r14 and r16). Detailed route (runs r16 to r24), sign-off's
+       routing check (run r24)
+     - Fixed at global route; detailed route open on one pin short
