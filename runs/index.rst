@@ -334,6 +334,17 @@ the DRC count of the detailed router.
      - 0 router, DRC not run
      - 14,254
      - 301,551
+   * - r26
+     - b43b3c7
+     - ``berthoudpass``
+     - GDS on r24's routed views, rows clear of ``bp_core``; sign-off of LVS, slack, placement
+     - \+0.556 (sign-off, slow)
+     - 0.000
+     - \+0.104 (sign-off, fast)
+     - not reported
+     - 0 router, DRC not run
+     - 14,272
+     - 301,737
 
 Records
 -------
@@ -362,6 +373,7 @@ Records
 - `r23 top on run r22's views, whole sign-off without DRC <r23_top_on_r22_views.rst>`_
 - `r24 bp_core's fourth route ECO: the violating nets routed again <r24_bp_core_route_again.rst>`_
 - `r25 top on run r24's views, rows cut clear of bp_core <r25_top_on_r24_views.rst>`_
+- `r26 top with every row 2 um clear of bp_core <r26_top_rows_clear.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.

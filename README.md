@@ -94,12 +94,11 @@ Open:
   `bp_core`'s SRAM clock pins behind their clock buffers.
 - The chip's DRC: started on run r23's GDS, its parallel decks took 7 to 12 GB
   each and the machine ran out of memory beside the other runs, so it was
-  stopped; the count is not known. The chip's LVS: `bp_core` is not shown clean (its one short), and 54 cells of
-  the top abut `bp_core`'s west and east edges, where LVS finds the top's wires
-  touching `bp_core`'s own Metal1 (20 faults, runs r23 and r25). Rows are now
-  cut 2 um clear of `bp_core`, also those that the power-grid hook splits
-  (commit b43b3c7); the placed top then has no cell beside it, but that build
-  has not been taken to GDS or signed off.
+  stopped; the count is not known. The chip's LVS: `bp_core` is not shown clean (its one short). The 20 faults
+  where top cells abutted `bp_core` (runs r23 and r25) are gone since every row
+  is cut 2 um clear of it (run r26, commit b43b3c7: LVS, slack and placement
+  only; setup +0.566 ns and hold +0.110 ns above are run r25's, r26 gives
+  +0.556 and +0.104 ns).
 - The top's routing check counts the 97 ports, whose pins are their bond pads
   on TopMetal2, as nets above Metal5 (a `tool:` row in `signoff/pending`,
   tried again with signoff 1.6d on run r23); the project's own check of the
