@@ -47,7 +47,7 @@ $(BP_CORE)/stamps/place: $(BP_CORE)/stamps/floorplan FORCE
 	$(call content_stamp,$< $(BP_CORE_FLOW)/config.mk $(BP_CORE_FLOW)/pins.tcl $(BP_CORE_FLOW)/channels.tcl $(BP_CORE_FLOW)/snap.tcl \
 		$(BP_CORE_FLOW)/hooks/post_global_place.tcl \
 		$(BP_CORE_FLOW)/hooks/post_global_place_skip_io.tcl $(BP_CORE_FLOW)/scan_ports.tcl $(BP_CORE_FLOW)/hooks/pre_detail_place.tcl \
-		$(BP_CORE_FLOW)/hooks/post_detail_place.tcl flow/common/rebuffer.tcl)
+		$(BP_CORE_FLOW)/hooks/post_detail_place.tcl flow/common/rebuffer.tcl flow/common/corner_spef.tcl)
 
 $(BP_CORE)/place.odb: $(BP_CORE)/stamps/place $(BP_CORE)/floorplan.odb
 	$(call timed,bp_core-place,$(BP_CORE),$(BP_CORE_ORFS) do-place)
