@@ -31,10 +31,6 @@ export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
 # Corners
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.05
-# Repair setup at the tree stage with 0.2 ns of margin, as at placement, since routed wires read slower than their
-# estimates (run r24: setup -0.660 ns after routing on paths that the tree stage had met). Global route repairs
-# without it (global_route.tcl).
-export SETUP_SLACK_MARGIN = 0.2
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang

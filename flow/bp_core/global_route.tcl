@@ -32,10 +32,7 @@ report_worst_slack -min
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
-# The setup margin of placement and the tree stage is left out here: global-route parasitics are closer to the
-# routed wires, and each buffer that repair adds here must leave the column through a channel's mouth.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-set ::env(SETUP_SLACK_MARGIN) 0
 repair_timing_helper -setup
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing_helper -hold

@@ -103,9 +103,20 @@ proc split_channel_nets {} {
     # such a tree lie at the median x of its pins, in the column, and the one branch into the channel is a
     # two-pin segment whose L shape the router turns away from the SRAMs. A buffer there only crowds the
     # mouth with pins.
+    # A lone channel pin more than 300 um from its mouth is split off too, by a buffer halfway between the
+    # mouth and the pin: in run r24 the worst setup paths were such nets, a crossbar gate in the column driving
+    # about 430 fF across 1,170 um into a bank register far along its channel.
     set channel_keys [lsearch -all -inline -not [dict keys $pins] -1]
+    set lone_x {}
     if {[llength $channel_keys] == 1 && [llength [dict get $pins [lindex $channel_keys 0]]] == 1} {
-      continue
+      lassign [lindex [dict get $pins [lindex $channel_keys 0]] 0] kind term
+      set box [expr {$kind eq "iterm" ? [[$term getInst] getBBox] : [$term getBBox]}]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set lone_mouth_x [lindex [lindex $channels [lindex $channel_keys 0]] 4]
+      if {abs($pin_x - $lone_mouth_x) <= round(300.0 * $dbu)} {
+        continue
+      }
+      set lone_x [expr {($pin_x + $lone_mouth_x) / 2}]
     }
 
     # Split off one channel: the driver's, so that the rest is handled on the new net, or else any other
@@ -135,7 +146,8 @@ proc split_channel_nets {} {
       incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
       incr count
     }
-    set x [expr {min(max($sum_x / $count, $x_low), $x_high - $buffer_width)}]
+    set x [expr {$lone_x ne "" ? $lone_x : $sum_x / $count}]
+    set x [expr {min(max($x, $x_low), $x_high - $buffer_width)}]
     set y [expr {min(max($sum_y / $count, $y_low), $y_high - round(2.0 * $dbu) - [$buffer_master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

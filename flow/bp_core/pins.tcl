@@ -25,28 +25,6 @@ foreach inst [$block getInsts] {
     lappend exclude -exclude top:${x_low}-${x_high}
   }
 }
-
-# Keep pins 1 um clear of the TopMetal1 straps on the south and north edges. Each strap lands on the edge row's
-# Metal1 rail through a via stack whose Metal2 pad reaches the edge, and in run r24 a pair-data pin under a VSS
-# strap shorted to it (x 1158.64 um) and two broke the Metal2 spacing rule (M2.b) there.
-set strap_gaps 0
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box getDX] >= [$box getDY]} {
-        continue
-      }
-      set x_low [format %.2f [expr {[$box xMin] / double($dbu) - 1.0}]]
-      set x_high [format %.2f [expr {[$box xMax] / double($dbu) + 1.0}]]
-      lappend exclude -exclude bottom:${x_low}-${x_high} -exclude top:${x_low}-${x_high}
-      incr strap_gaps
-    }
-  }
-}
-if {$strap_gaps == 0} {
-  utl::error FLW 903 "pins.tcl: no upright TopMetal1 strap found to keep the edge pins clear of"
-}
-puts "Edge pins: kept clear of $strap_gaps TopMetal1 straps on the south and north edges"
 set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $exclude]
 
 # Place each interface on the edge that faces its logic

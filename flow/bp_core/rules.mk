@@ -13,6 +13,10 @@ BP_CORE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(BP_CORE_FLOW)/config.mk) WORK_HOME=$(BP_CORE_WORK) \
 	NUM_CORES=$(BP_CORE_THREADS) BP_CORE_RTL="$(abspath $(BP_CORE_RTL))"
 BP_CORE_SDC := constraints/bp_core_func.sdc constraints/bp_core_shift.sdc
+# Detailed routing and the route ECO, most of a run, pinned at fourteen threads of the machine's fifteen, since
+# they run alone; at eight, the router's first passes took 12 to 17 minutes each
+BP_CORE_ROUTE_THREADS := 14
+BP_CORE_ROUTE_ORFS = $(BP_CORE_ORFS) NUM_CORES=$(BP_CORE_ROUTE_THREADS)
 
 .PHONY: bp_core-synth bp_core-floorplan bp_core-place bp_core-check bp_core-check-fails \
 	bp_core-early bp_core-ci bp_core-timing bp_core-congestion bp_core-eco bp_core-abstract bp_core-picture bp_core-clean
@@ -47,7 +51,7 @@ $(BP_CORE)/stamps/place: $(BP_CORE)/stamps/floorplan FORCE
 	$(call content_stamp,$< $(BP_CORE_FLOW)/config.mk $(BP_CORE_FLOW)/pins.tcl $(BP_CORE_FLOW)/channels.tcl $(BP_CORE_FLOW)/snap.tcl \
 		$(BP_CORE_FLOW)/hooks/post_global_place.tcl \
 		$(BP_CORE_FLOW)/hooks/post_global_place_skip_io.tcl $(BP_CORE_FLOW)/scan_ports.tcl $(BP_CORE_FLOW)/hooks/pre_detail_place.tcl \
-		$(BP_CORE_FLOW)/hooks/post_detail_place.tcl flow/common/rebuffer.tcl flow/common/corner_spef.tcl)
+		$(BP_CORE_FLOW)/hooks/post_detail_place.tcl flow/common/rebuffer.tcl)
 
 $(BP_CORE)/place.odb: $(BP_CORE)/stamps/place $(BP_CORE)/floorplan.odb
 	$(call timed,bp_core-place,$(BP_CORE),$(BP_CORE_ORFS) do-place)
@@ -136,7 +140,7 @@ $(BP_CORE)/cts.odb: $(BP_CORE)/stamps/cts $(BP_CORE)/place.odb
 
 # Global route with the input diodes, antenna repair and repair on routed estimates
 $(BP_CORE)/stamps/grt: $(BP_CORE)/stamps/cts FORCE
-	$(call content_stamp,$< $(BP_CORE_FLOW)/hooks/pre_global_route.tcl $(BP_CORE_FLOW)/mouths.tcl $(BP_CORE_FLOW)/global_route.tcl \
+	$(call content_stamp,$< $(BP_CORE_FLOW)/hooks/pre_global_route.tcl $(BP_CORE_FLOW)/edge_pins.tcl $(BP_CORE_FLOW)/mouths.tcl $(BP_CORE_FLOW)/global_route.tcl \
 		$(BP_CORE_FLOW)/antennas.tcl)
 
 # The partition's own global route step, since the stock one stops on any overflow at its second pass
@@ -159,7 +163,7 @@ bp_core-grt-report: $(BP_CORE)/grt.odb
 # the rest with antenna repair and fill cells
 BP_CORE_ROUTE_START_ITERATIONS := 6
 $(BP_CORE)/route_start.odb: $(BP_CORE)/grt.odb
-	$(call timed,bp_core-route-start,$(BP_CORE),$(BP_CORE_ORFS) do-5_2_route \
+	$(call timed,bp_core-route-start,$(BP_CORE),$(BP_CORE_ROUTE_ORFS) do-5_2_route \
 		DETAILED_ROUTE_END_ITERATION=$(BP_CORE_ROUTE_START_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
 	@grep "Number of violations" $(BP_CORE)/logs/bp_core-route-start.log | tail -n 1
 	cp $(BP_CORE_RESULTS)/5_2_route.odb $@
@@ -178,16 +182,16 @@ $(BP_CORE)/route.odb: $(BP_CORE)/route_start.odb $(BP_CORE_FLOW)/route_round.tcl
 		if [ $$after -eq 0 ]; then break; fi; \
 		from=$$(( to + 1 )); round=$$(( round + 1 )); \
 	done
-	$(call timed,bp_core-route-antennas,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_antennas.tcl \
+	$(call timed,bp_core-route-antennas,$(BP_CORE),$(BP_CORE_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_antennas.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_antennas)
 	@grep "^route_antennas" $(BP_CORE)/logs/bp_core-route-antennas.log
-	$(call timed,bp_core-fill,$(BP_CORE),$(BP_CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call timed,bp_core-fill,$(BP_CORE),$(BP_CORE_ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(BP_CORE_RESULTS)/5_route.odb $@
 
 # One round of passes on the database in the work folder, which the rule above calls
 .PHONY: bp_core-route-round
 bp_core-route-round:
-	$(call timed,bp_core-route-round-$(ROUND),$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_round.tcl \
+	$(call timed,bp_core-route-round-$(ROUND),$(BP_CORE),$(BP_CORE_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_round.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_round_$(ROUND) ROUTE_FROM=$(ROUTE_FROM) ROUTE_TO=$(ROUTE_TO))
 
 # Timing ECO on the routed database, from extracted parasitics: repair with the wires off in memory, carry the
@@ -207,26 +211,26 @@ BP_CORE_ECO_ROUND_TO ?= 15
 define BP_CORE_ECO_RULE
 $(1): $(2) $(BP_CORE_ECO_INPUTS)
 	cp $(2) $(BP_CORE_RESULTS)/5_route.odb
-	$$(call timed,bp_core-route-eco$(3)-repair,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_repair.tcl \
+	$$(call timed,bp_core-route-eco$(3)-repair,$(BP_CORE),$(BP_CORE_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_repair.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_repair $(4))
-	$$(call timed,bp_core-route-eco$(3)-apply,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_apply.py \
+	$$(call timed,bp_core-route-eco$(3)-apply,$(BP_CORE),$(BP_CORE_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_apply.py \
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_apply $(4))
-	$$(call timed,bp_core-route-eco$(3)-guides,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_guides.tcl \
+	$$(call timed,bp_core-route-eco$(3)-guides,$(BP_CORE),$(BP_CORE_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_guides.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_guides)
-	$$(call timed,bp_core-route-eco$(3)-guides-copy,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_guides.py \
+	$$(call timed,bp_core-route-eco$(3)-guides-copy,$(BP_CORE),$(BP_CORE_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_guides.py \
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_guides_copy)
 	@grep -h "^route eco guides\|^route_eco_guides" $(BP_CORE)/logs/bp_core-route-eco$(3)-guides.log $(BP_CORE)/logs/bp_core-route-eco$(3)-guides-copy.log
-	$$(call timed,bp_core-route-eco$(3),$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_route.tcl \
+	$$(call timed,bp_core-route-eco$(3),$(BP_CORE),$(BP_CORE_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_eco_route.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3))
 	@grep -hE "^route eco|^route_eco_apply" $(BP_CORE)/logs/bp_core-route-eco$(3)-repair.log $(BP_CORE)/logs/bp_core-route-eco$(3)-apply.log
 	@grep "Number of violations" $(BP_CORE)/logs/bp_core-route-eco$(3).log | tail -n 1
-	$$(call timed,bp_core-route-eco$(3)-round,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_round.tcl \
+	$$(call timed,bp_core-route-eco$(3)-round,$(BP_CORE),$(BP_CORE_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_round.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_round ROUTE_FROM=$(BP_CORE_ECO_ROUND_FROM) ROUTE_TO=$(BP_CORE_ECO_ROUND_TO))
 	@grep "^route_round" $(BP_CORE)/logs/bp_core-route-eco$(3)-round.log
-	$$(call timed,bp_core-route-eco$(3)-antennas,$(BP_CORE),$(BP_CORE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_antennas.tcl \
+	$$(call timed,bp_core-route-eco$(3)-antennas,$(BP_CORE),$(BP_CORE_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_antennas.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_antennas MAX_REPAIR_ANTENNAS_ITER_DRT=1 ROUTE_ROUND_ITERATIONS=6)
 	@grep "^route_antennas" $(BP_CORE)/logs/bp_core-route-eco$(3)-antennas.log
-	$$(call timed,bp_core-route-eco$(3)-fill,$(BP_CORE),$(BP_CORE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(call timed,bp_core-route-eco$(3)-fill,$(BP_CORE),$(BP_CORE_ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(BP_CORE_RESULTS)/5_route.odb $(1)
 endef
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco.odb,$(BP_CORE)/route.odb,))

@@ -1,5 +1,9 @@
 # Core partition before global routing
 
+# Move the south and north edge pins that lie under a supply strap, ahead of the input diodes beside them
+source [file dirname [info script]]/../edge_pins.tcl
+move_edge_pins_off_straps
+
 # Split any net that still leaves a channel away from its mouth
 source [file dirname [info script]]/../mouths.tcl
 split_channel_nets
