@@ -345,6 +345,17 @@ the DRC count of the detailed router.
      - 0 router, DRC not run
      - 14,272
      - 301,737
+   * - r27
+     - dc49c9d
+     - ``bp_core``
+     - global route, on a new machine; trials of long-wire buffering, edge pins and lone channel pins
+     - -0.861 (global route, scan controls low)
+     - -24.549
+     - -0.391
+     - 196
+     - not run
+     - 58,862 (global route)
+     - 916,981
 
 Records
 -------
@@ -374,6 +385,7 @@ Records
 - `r24 bp_core's fourth route ECO: the violating nets routed again <r24_bp_core_route_again.rst>`_
 - `r25 top on run r24's views, rows cut clear of bp_core <r25_top_on_r24_views.rst>`_
 - `r26 top with every row 2 um clear of bp_core <r26_top_rows_clear.rst>`_
+- `r27 bp_core from synthesis to global route: long wires, edge pins, lone channel pins <r27_bp_core_grt_trials.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.
