@@ -121,6 +121,24 @@ lane-output-report: $(REPORTS)/lanes/slow.txt $(REPORTS)/lanes/fast.txt
 		slow=$(REPORTS)/lanes/slow.txt fast=$(REPORTS)/lanes/fast.txt > $(REPORTS)/lanes/report.txt; \
 	status=$$?; cat $(REPORTS)/lanes/report.txt; exit $$status
 
+# The same window with the output pads timed as 16 mA pads, for the choice of output drive (an estimate: the
+# placement and wires are the 30 mA build's)
+OUTPUT_PAD_TRIAL := sg13g2_IOPadOut16mA
+$(REPORTS)/lanes_16mA/%.txt: FORCE $(ESTIMATES)
+	$(call require,$(TOP_DB) $(filter-out placement,$(call top_parasitics,$*)) $(LIBERTY_berthoudpass_$*),berthoudpass final database and signoff run)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call timed,lane-output-16mA-$*,$(REPORTS),CORNER=$* DB=$(TOP_DB) PARASITICS=$(call top_parasitics,$*) \
+		SDC=constraints/berthoudpass_func.sdc LIBERTY="$(LIBERTY_berthoudpass_$*)" TABLE=$@.new OUTPUT_PAD=$(OUTPUT_PAD_TRIAL) \
+		timeout $(REPORT_TIMEOUT) $(OPENROAD) -threads 1 -exit scripts/lane_output_report.tcl)
+	@mv $@.new $@
+
+.PHONY: output-drive-report
+output-drive-report: $(REPORTS)/lanes_16mA/slow.txt $(REPORTS)/lanes_16mA/fast.txt
+	@$(PYTHON) scripts/lane_output_report.py $(addprefix --pad-liberty ,$(PAD_LIBERTY)) \
+		slow=$(REPORTS)/lanes_16mA/slow.txt fast=$(REPORTS)/lanes_16mA/fast.txt > $(REPORTS)/lanes_16mA/report.txt; \
+	status=$$?; cat $(REPORTS)/lanes_16mA/report.txt; exit $$status
+
 # Tables with a late bit on lane 2 and a short hold on out_valid, which the report must refuse for those faults
 lane-output-report-fails:
 	@mkdir -p $(REPORTS)
