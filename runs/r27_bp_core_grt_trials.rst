@@ -81,6 +81,12 @@ Findings
   functional mode, read in a session of its own, the worst path is now in the
   slot manager (``u_slot_mgr/free_map[13]`` to ``open_slot[19]``, -0.861 ns,
   a ``nand3_1`` into 114 fF at 1.6 ns of slew), no longer a bank register.
+- ``bp_core``'s own clock tree, read after the tree stage at slow with
+  estimated wires, reaches its registers between 1.86 and 2.53 ns after the
+  pin, a spread of 0.67 ns against the chip's 0.6 ns before the top's part
+  is added. The latest are the bank registers at the far ends of the
+  channels (2.46 to 2.53 ns), the earliest those in the column (about 2.05 ns
+  on average); the SRAM clock pins arrive at 1.84 to 1.91 ns.
 - The committed flow run again on this machine gave 128 and 198 tracks of
   overflow where run r16 had 38; run r16 was built by an earlier OpenROAD.
 
