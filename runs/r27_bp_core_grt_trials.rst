@@ -86,7 +86,7 @@ Findings
   pin, a spread of 0.67 ns against the chip's 0.6 ns before the top's part
   is added. The latest are the bank registers at the far ends of the
   channels (2.46 to 2.53 ns), the earliest those in the column (about 2.05 ns
-  on average); the SRAM clock pins arrive at 1.84 to 1.91 ns.
+  on average); the SRAM clock pins arrive at 1.84 to 1.96 ns.
 - The committed flow run again on this machine gave 128 and 198 tracks of
   overflow where run r16 had 38; run r16 was built by an earlier OpenROAD.
 
