@@ -17,6 +17,12 @@ off; and the project's own reports run on both levels' routed data. The chip is
 **not signed off**: setup inside `bp_core` misses by 0.660 ns, and `bp_core`'s
 LVS and the chip's DRC and LVS are not clean (see below).
 
+The flow has since changed for `bp_core` (commit dc49c9d: a buffer halfway
+along each lone channel pin far from its mouth, and edge pins moved off the
+supply straps), and `bp_core` was rebuilt from synthesis on a new machine
+(runs r27 and r28). That build stands in detailed routing, so every figure
+below is still that of runs r24 and r25.
+
 The RTL is frozen at commit f79eb58, its last change. An RTL change after it
 needs a reason from a report, a review or a failing test, written in its
 commit message.
@@ -72,26 +78,33 @@ Open:
 - Setup inside `bp_core`: -0.660 ns at slow on 169 endpoints (run r24). The
   worst paths end on a bank data register beside its SRAM, fed by a crossbar
   gate at the centre of the column across about 1,170 um (430 fF of routed
-  wire on a `sg13g2_nand2_2`). Three route ECO rounds moved the figure from
-  -2.352 to -0.461 and back to -0.663 ns: the nets that each round changes come
-  out longer once routed than its estimates. The fix belongs to placement (the
-  bank data registers, or buffers on their inputs, in the column) and needs a
-  full run of the partition, which would also take the per-corner wire scaling
-  from the tree stage on. Hold misses by 0.019 ns at fast on 12 data inputs of
-  bank 5's SRAM, whose clock net the antenna repair of the fourth round changed;
-  slew is over the limit on 20 pins and capacitance on 5 outputs at slow.
+  wire on a `sg13g2_nand2_2`), and route ECO rounds did not converge on them.
+  Buffering every wire over 600 um at placement overflowed global routing
+  (7,033 tracks, run r27), so the flow now buffers each lone channel pin far
+  from its mouth halfway along the channel (commit dc49c9d). At global route
+  that took the worst slack from -2.19 to -0.74 ns with the scan controls
+  free, and in functional mode the worst path (-0.861 ns) is now in the slot
+  manager; run r28 carries it through detailed routing, not yet signed off.
+  Hold misses by 0.019 ns at fast on 12 data inputs of bank 5's SRAM (run
+  r24); slew is over the limit on 20 pins and capacitance on 5 outputs at slow.
 - `bp_core`'s routing: the router reports no violation after the fourth ECO
   round, which routed again the 15 nets that the third left in violation
   (among them `net5579`, across bank 7's SRAM on Metal4 since run r17).
   Sign-off finds one short, VSS to `pair_data[23]` at its pin on the south
   edge, which is also its one LVS short; its DRC (runs r22 and r24) finds two Metal2
   spacing violations at the pair-data pins there. Two nets are over the antenna ratio.
-  The committed routing stage has not run through from `route_start.odb` in
-  one piece; the databases signed off came from its steps run in turn, as
-  their records say.
+  The pins under the supply straps move off them before global routing since
+  commit dc49c9d (25 pins in run r28), not yet signed off. The committed
+  routing stage has not run through from `route_start.odb` in one piece; the
+  databases signed off came from its steps run in turn, as their records say.
+  Run r28's detailed routing left 19,798 violations after the fourth of its
+  seven first passes (run r16: 8,769).
 - `core_clk` from the pad: 4.076 ns and 1.116 ns at slow against 3.5 and 0.6
   ns, 0.678 ns spread at fast (runs r25 and r24). The latest sinks are
-  `bp_core`'s SRAM clock pins behind their clock buffers.
+  `bp_core`'s SRAM clock pins behind their clock buffers. `bp_core`'s own tree
+  alone spreads its registers by 0.67 ns at slow (run r27 after the tree stage),
+  the bank registers at the far ends of the channels being latest, so the tree
+  inside `bp_core` has to change to meet the spread.
 - The chip's DRC: started on run r23's GDS, its parallel decks took 7 to 12 GB
   each and the machine ran out of memory beside the other runs, so it was
   stopped; the count is not known. The chip's LVS: `bp_core` is not shown clean (its one short). The 20 faults
