@@ -151,3 +151,48 @@ foreach channel $channels {
   puts "Channel below [$sram getName]: [llength $wanted] cells placed in [llength $rows] rows"
 }
 puts "Channels: $channel_cells cells fixed, $channel_spacers spacers"
+
+# Halve the rows at the foot of the column beside the two lowest mouths
+# Their channels open there at the die's south edge, so bank 0's and bank 5's wires can only turn north, and in
+# run r28 11,287 of the router's 13,522 violations lay in the 260 um square at bank 0's mouth, where 1,177 cells
+# of the slot manager's queue sat among them. Spacers on every other row there until global placement is done
+# spread that logic up the column.
+set die [$block getDieArea]
+set column_left [$die xMin]
+set column_right [$die xMax]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $middle} {
+      set column_left [expr {max($column_left, [$box xMax])}]
+    } else {
+      set column_right [expr {min($column_right, [$box xMin])}]
+    }
+  }
+}
+set foot_size [expr {round(200.0 * $dbu)}]
+set foot_spacers 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] > [$die yMin] + $foot_size || (([$row_box yMin] - [$die yMin]) / [$row_box dy]) % 2 == 1} {
+    continue
+  }
+  set site_width [[$row getSite] getWidth]
+  foreach span [list [list $column_left [expr {$column_left + $foot_size}]] [list [expr {$column_right - $foot_size}] $column_right]] {
+    lassign $span x_low x_high
+    set x_low [expr {max($x_low, [$row_box xMin])}]
+    set x_high [expr {min($x_high, [$row_box xMax])}]
+    set x [expr {[$row_box xMin] + (($x_low - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set width [[lindex $spacers 0] getWidth]
+    while {$x + $width <= $x_high} {
+      set cell [odb::dbInst_create $block [lindex $spacers 0] "channel_spacer_foot_$foot_spacers"]
+      $cell setOrient [$row getOrient]
+      $cell setLocation $x [$row_box yMin]
+      $cell setPlacementStatus FIRM
+      set x [expr {$x + $width}]
+      incr foot_spacers
+    }
+  }
+}
+puts "Column foot: $foot_spacers spacers on every other row of two [expr {$foot_size / $dbu}] um squares"
