@@ -356,6 +356,28 @@ the DRC count of the detailed router.
      - not run
      - 58,862 (global route)
      - 916,981
+   * - r28
+     - dc49c9d
+     - ``bp_core``
+     - detailed route, first seven passes; stopped
+     - -0.861 (global route, scan controls low)
+     - -24.549
+     - -0.391
+     - 196
+     - 13,187 router
+     - 58,862 (global route)
+     - 916,981
+   * - r29
+     - 83b7805
+     - ``bp_core``
+     - global route; detailed route started
+     - -0.627 (global route, scan controls low)
+     - -17.553
+     - -0.893
+     - 29
+     - see record
+     - 58,925 (global route)
+     - 915,597
 
 Records
 -------
@@ -386,6 +408,8 @@ Records
 - `r25 top on run r24's views, rows cut clear of bp_core <r25_top_on_r24_views.rst>`_
 - `r26 top with every row 2 um clear of bp_core <r26_top_rows_clear.rst>`_
 - `r27 bp_core from synthesis to global route: long wires, edge pins, lone channel pins <r27_bp_core_grt_trials.rst>`_
+- `r28 bp_core detailed route stopped at the foot of the column <r28_bp_core_route_foot.rst>`_
+- `r29 bp_core with the foot of the column halved at global placement <r29_bp_core_column_foot.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.

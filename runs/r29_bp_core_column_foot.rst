@@ -1,0 +1,46 @@
+r29 bp_core with the foot of the column halved at global placement
+==================================================================
+
+The flow of commit 83b7805 rebuilt ``bp_core`` from placement: fixed spacers
+fill every other row of the 200 um squares at the foot of the column beside
+bank 0's and bank 5's mouths until global placement is done (2,672 spacers),
+as run r28's detailed routing stalled there. Everything else is run r28's
+flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - r28
+     - r29
+   * - Overflow, first / second pass (tracks)
+     - 138 / 196
+     - 24 / 29
+   * - Worst setup / hold of the stage, scan controls free (ns)
+     - -0.74 / -0.38
+     - -0.84 / -0.21
+   * - Functional setup, scan controls held low, in a session of its own (ns)
+     - -0.861 (TNS -24.549)
+     - -0.627 (TNS -17.553)
+   * - Hold in that session (ns)
+     - -0.391
+     - -0.893, at bank 7's SRAM address inputs
+   * - Cells, area
+     - 58,862, 916,981 um2
+     - 58,925, 915,597 um2
+
+The worst setup paths end on bank 1's data registers and on the slot queue's
+``long_slot`` registers. The hold misses at bank 7's SRAM are left to the route
+ECO, which repairs hold on extracted wires.
+
+.. image:: img/r29_bp_core_grt_congestion.png
+   :width: 60%
+
+Global-route congestion (29 tracks). The placement is
+``img/r29_bp_core_place.png``.
+
+Detailed routing
+----------------
+
+``make bp_core-route-start`` (the router's first seven passes, 14 threads)
+was started on this database.
