@@ -17,11 +17,12 @@ off; and the project's own reports run on both levels' routed data. The chip is
 **not signed off**: setup inside `bp_core` misses by 0.660 ns, and `bp_core`'s
 LVS and the chip's DRC and LVS are not clean (see below).
 
-The flow has since changed for `bp_core` (commit dc49c9d: a buffer halfway
-along each lone channel pin far from its mouth, and edge pins moved off the
-supply straps), and `bp_core` was rebuilt from synthesis on a new machine
-(runs r27 and r28). That build stands in detailed routing, so every figure
-below is still that of runs r24 and r25.
+The flow has since changed for `bp_core` (commits dc49c9d and 83b7805: a
+buffer halfway along each lone channel pin far from its mouth, edge pins moved
+off the supply straps, and the foot of the column halved at global placement),
+and `bp_core` was rebuilt from synthesis on a new machine (runs r27 to r29).
+That build stands in detailed routing, so every figure below is still that of
+runs r24 and r25.
 
 The RTL is frozen at commit f79eb58, its last change. An RTL change after it
 needs a reason from a report, a review or a failing test, written in its
@@ -84,7 +85,8 @@ Open:
   from its mouth halfway along the channel (commit dc49c9d). At global route
   that took the worst slack from -2.19 to -0.74 ns with the scan controls
   free, and in functional mode the worst path (-0.861 ns) is now in the slot
-  manager; run r28 carries it through detailed routing, not yet signed off.
+  manager; run r29 (-0.627 ns at global route) is in detailed routing, not
+  yet signed off.
   Hold misses by 0.019 ns at fast on 12 data inputs of bank 5's SRAM (run
   r24); slew is over the limit on 20 pins and capacitance on 5 outputs at slow.
 - `bp_core`'s routing: the router reports no violation after the fourth ECO
@@ -97,8 +99,12 @@ Open:
   commit dc49c9d (25 pins in run r28), not yet signed off. The committed
   routing stage has not run through from `route_start.odb` in one piece; the
   databases signed off came from its steps run in turn, as their records say.
-  Run r28's detailed routing left 19,798 violations after the fourth of its
-  seven first passes (run r16: 8,769).
+  Run r28's detailed routing stalled at 13,187 violations after its seven
+  first passes (run r16: 1,582), most of them at the foot of the column beside
+  bank 0's mouth, where the channel opens at the die's edge. With that corner
+  halved at global placement (run r29) global routing overflows by 29 tracks
+  against 196, and its functional setup is -0.627 ns; its detailed routing
+  had not ended when this was written.
 - `core_clk` from the pad: 4.076 ns and 1.116 ns at slow against 3.5 and 0.6
   ns, 0.678 ns spread at fast (runs r25 and r24). The latest sinks are
   `bp_core`'s SRAM clock pins behind their clock buffers. `bp_core`'s own tree
