@@ -370,12 +370,12 @@ the DRC count of the detailed router.
    * - r29
      - 83b7805
      - ``bp_core``
-     - global route; detailed route started
+     - detailed route, first seven passes (``route_start.odb``)
      - -0.627 (global route, scan controls low)
      - -17.553
      - -0.893
      - 29
-     - see record
+     - 956 router
      - 58,925 (global route)
      - 915,597
 

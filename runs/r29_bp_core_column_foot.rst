@@ -42,5 +42,24 @@ Global-route congestion (29 tracks). The placement is
 Detailed routing
 ----------------
 
-``make bp_core-route-start`` (the router's first seven passes, 14 threads)
-was started on this database.
+``make bp_core-route-start`` ran the router's first seven passes on 14
+threads in 54 minutes (3,228 s) and saved ``route_start.odb``. The counts
+after each pass, against runs r28 and r16::
+
+    r29  70661 51541 49254  7731  2826  1670   956
+    r28  87791 70182 64503 19798 14770 13612 13187
+    r16  70479 53838 50562  8769  3591  2299  1582
+
+The router's report after the sixth pass (1,670 violations) gives 878
+Metal2 shorts and 594 Metal2 spacing violations, then Metal3 and Metal4
+shorts. 677 lie in the crossbar at the centre of the column (x and y 850 to
+1,250 um), where runs r14 and r16 left theirs, 123 at the foot beside bank 0's
+mouth (11,287 in run r28), and the rest near the mouths on the column's west
+side.
+
+.. image:: img/r29_bp_core_route_violations.png
+   :width: 60%
+
+The later rounds (``make bp_core-route``, four passes a round from pass 7)
+were started at the end of the session and had not ended; the route ECO,
+final stage, views and sign-off of this build have not run.
