@@ -61,5 +61,7 @@ side.
    :width: 60%
 
 The later rounds (``make bp_core-route``, four passes a round from pass 7)
-were started at the end of the session and had not ended; the route ECO,
-final stage, views and sign-off of this build have not run.
+were started at the end of the session. The first round took the count from
+957 to 597, 446, 369 and 176 after passes 7 to 10, in 17 minutes; the second
+round had not ended when the work was landed. The route ECO, final stage,
+views and sign-off of this build have not run.

@@ -21,8 +21,8 @@ The flow has since changed for `bp_core` (commits dc49c9d and 83b7805: a
 buffer halfway along each lone channel pin far from its mouth, edge pins moved
 off the supply straps, and the foot of the column halved at global placement),
 and `bp_core` was rebuilt from synthesis on a new machine (runs r27 to r29).
-That build stands in detailed routing (956 router violations after its first
-seven passes), so every figure below is still that of runs r24 and r25.
+That build stands in detailed routing (176 router violations after eleven
+passes), so every figure below is still that of runs r24 and r25.
 
 The RTL is frozen at commit f79eb58, its last change. An RTL change after it
 needs a reason from a report, a review or a failing test, written in its
@@ -104,8 +104,9 @@ Open:
   bank 0's mouth, where the channel opens at the die's edge. With that corner
   halved at global placement (run r29) global routing overflows by 29 tracks
   against 196, and its functional setup is -0.627 ns. Its first seven router
-  passes left 956 violations (run r16: 1,582); the later rounds, the route ECO,
-  final stage and sign-off of that build have not run.
+  passes left 956 violations (run r16: 1,582) and the first later round 176;
+  the rest of the rounds, the route ECO, final stage and sign-off of that
+  build have not run.
 - `core_clk` from the pad: 4.076 ns and 1.116 ns at slow against 3.5 and 0.6
   ns, 0.678 ns spread at fast (runs r25 and r24). The latest sinks are
   `bp_core`'s SRAM clock pins behind their clock buffers. `bp_core`'s own tree
