@@ -155,10 +155,11 @@ if rip_report:
                 violations += 1
             elif line.strip().startswith("srcs:"):
                 names.update(src[4:] for src in line.split()[1:] if src.startswith("net:"))
-    if violations == 0:
-        fail(f"{rip_report} lists no violation")
+    if violations == 0 and os.environ.get("ROUTE_ECO_REPAIR", "1") == "0":
+        fail(f"{rip_report} lists no violation, and this round has nothing else to do")
     for name in sorted(names):
-        net = routed.findNet(name)
+        # The router writes a name's brackets escaped; the database may hold it either way
+        net = routed.findNet(name) or routed.findNet(name.replace("\\", ""))
         if net is None:
             fail(f"{rip_report} names net {name}, which the database does not hold")
         if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):

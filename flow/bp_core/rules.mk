@@ -169,24 +169,40 @@ $(BP_CORE)/route_start.odb: $(BP_CORE)/grt.odb
 	cp $(BP_CORE_RESULTS)/5_2_route.odb $@
 
 # Then the router's later passes, from pass 7, in rounds of BP_CORE_ROUTE_ROUND_PASSES, each a session of its own
-# (route_round.tcl), until none is left or pass 64 has run; then antenna repair and fill cells
+# (route_round.tcl), until none is left, pass 64 has run, or BP_CORE_ROUTE_STALL_ROUNDS rounds in a row have left
+# the count unchanged (run r30 held at 2 violations from pass 22 to pass 64, 26 minutes); then antenna repair, whose
+# detailed route writes the violation report that a route ECO round can rip up, and fill cells
 BP_CORE_ROUTE_ROUND_PASSES ?= 4
+BP_CORE_ROUTE_STALL_ROUNDS ?= 3
 $(BP_CORE)/route.odb: $(BP_CORE)/route_start.odb $(BP_CORE_FLOW)/route_round.tcl $(BP_CORE_FLOW)/route_antennas.tcl
 	cp $(BP_CORE)/route_start.odb $(BP_CORE_RESULTS)/5_2_route.odb
-	@from=7; round=1; while [ $$from -le 64 ]; do \
+	@from=7; round=1; last=-1; same=0; while [ $$from -le 64 ]; do \
 		to=$$(( from + $(BP_CORE_ROUTE_ROUND_PASSES) - 1 )); if [ $$to -gt 64 ]; then to=64; fi; \
 		$(MAKE) --no-print-directory bp_core-route-round ROUND=$$round ROUTE_FROM=$$from ROUTE_TO=$$to || exit 1; \
 		after=$$(sed -n 's/^route_round: \([0-9]*\) violations$$/\1/p' $(BP_CORE)/logs/bp_core-route-round-$$round.log); \
 		if [ -z "$$after" ]; then echo "bp_core-route: round $$round gave no violation count"; exit 1; fi; \
 		echo "bp_core-route: passes $$from to $$to left $$after violations"; \
 		if [ $$after -eq 0 ]; then break; fi; \
+		if [ $$after -eq $$last ]; then same=$$(( same + 1 )); else same=0; fi; last=$$after; \
+		if [ $$same -ge $(BP_CORE_ROUTE_STALL_ROUNDS) ]; then \
+			echo "bp_core-route: $$after violations for $$(( same + 1 )) rounds, passes stopped at $$to"; break; fi; \
 		from=$$(( to + 1 )); round=$$(( round + 1 )); \
 	done
 	$(call timed,bp_core-route-antennas,$(BP_CORE),$(BP_CORE_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(BP_CORE_FLOW))/route_antennas.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_antennas)
 	@grep "^route_antennas" $(BP_CORE)/logs/bp_core-route-antennas.log
 	$(call timed,bp_core-fill,$(BP_CORE),$(BP_CORE_ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call BP_CORE_KEEP_REPORT,$(BP_CORE)/route_drc.rpt)
 	cp $(BP_CORE_RESULTS)/5_route.odb $@
+
+# The violation report of a stage's last detailed route, kept beside its database for the next ECO round to rip
+# up; only the antenna step's detailed route writes one, so a stage whose antenna step repaired nothing keeps none
+BP_CORE_DRC_REPORT := $(BP_CORE_WORK)/reports/ihp-sg13g2/bp_core/base/5_route_drc.rpt
+define BP_CORE_KEEP_REPORT
+	@if [ -f $(BP_CORE_DRC_REPORT) ]; then cp $(BP_CORE_DRC_REPORT) $(1); \
+		echo "$(notdir $(1)): $$(grep -c '^violation type:' $(1)) violations of the last detailed route"; \
+	else rm -f $(1); echo "$(notdir $(1)): the antenna step repaired nothing, so no report of the last route is kept"; fi
+endef
 
 # One round of passes on the database in the work folder, which the rule above calls
 .PHONY: bp_core-route-round
@@ -231,16 +247,21 @@ $(1): $(2) $(BP_CORE_ECO_INPUTS)
 		RUN_LOG_NAME_STEM=5_4_route_eco$(3)_antennas MAX_REPAIR_ANTENNAS_ITER_DRT=1 ROUTE_ROUND_ITERATIONS=6)
 	@grep "^route_antennas" $(BP_CORE)/logs/bp_core-route-eco$(3)-antennas.log
 	$$(call timed,bp_core-route-eco$(3)-fill,$(BP_CORE),$(BP_CORE_ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(call BP_CORE_KEEP_REPORT,$(1:.odb=_drc.rpt))
 	cp $(BP_CORE_RESULTS)/5_route.odb $(1)
 endef
-$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco.odb,$(BP_CORE)/route.odb,))
-$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco2.odb,$(BP_CORE)/route_eco.odb,2))
-$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco3.odb,$(BP_CORE)/route_eco2.odb,3))
+# Rounds 1 to 3 also take the wires off the nets that the input stage's last detailed route left in violation,
+# where that stage kept its report (run r30's routing stage ended with one net shorted to VDD on Metal4 over
+# bank 3's SRAM after 58 passes); the round's own rerouted nets then route on the guides of the whole design
+BP_CORE_ECO_RIP = $(if $(wildcard $(1:.odb=_drc.rpt)),ROUTE_ECO_RIP_REPORT=$(abspath $(1:.odb=_drc.rpt)))
+$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco.odb,$(BP_CORE)/route.odb,,$$(call BP_CORE_ECO_RIP,$(BP_CORE)/route.odb)))
+$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco2.odb,$(BP_CORE)/route_eco.odb,2,$$(call BP_CORE_ECO_RIP,$(BP_CORE)/route_eco.odb)))
+$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco3.odb,$(BP_CORE)/route_eco2.odb,3,$$(call BP_CORE_ECO_RIP,$(BP_CORE)/route_eco2.odb)))
 # A fourth round only routes again: no repair, and the nets that round 3's last detailed route left in violation
 # lose their wires too (in run r22 a net across bank 7's SRAM on Metal4 shorted to its supplies, as it had since
-# run r17, and one at the south edge shorted VDD to VSS in LVS)
+# run r17, and one at the south edge shorted VDD to VSS in LVS); round 3 must have kept its report
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco4.odb,$(BP_CORE)/route_eco3.odb,4,ROUTE_ECO_REPAIR=0 \
-	ROUTE_ECO_RIP_REPORT=$(BP_CORE_WORK)/reports/ihp-sg13g2/bp_core/base/5_route_drc.rpt))
+	ROUTE_ECO_RIP_REPORT=$(abspath $(BP_CORE))/route_eco3_drc.rpt))
 
 # Extraction, final reports and the GDS with the SRAMs merged
 # BP_CORE_ROUTE_ECO is the number of ECO rounds on the routed database, 0 to 4
