@@ -17,6 +17,7 @@ help:
 	@echo "  make bp_core-eco        timing ECO on the placed partition"
 	@echo "  make bp_core-abstract   LEF and Liberty of the placed partition"
 	@echo "  make bp_core-picture    PNG of the placed partition"
+	@echo "  make bp_core-final-picture  PNG of the final partition"
 	@echo "  make bp_core-congestion global route and congestion map of the placed partition"
 	@echo "  make model              protocol models"
 	@echo "  make test               Python tests"

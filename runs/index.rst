@@ -378,6 +378,39 @@ the DRC count of the detailed router.
      - 956 router
      - 58,925 (global route)
      - 915,597
+   * - r30
+     - bd4dc94
+     - ``bp_core``
+     - r29 through the routing stage, one route ECO round, final, views, sign-off without DRC
+     - -1.651 (sign-off, slow)
+     - -20.56 (sign-off)
+     - -0.465 (sign-off, slow)
+     - 29
+     - 0 router, 0 sign-off shorts; DRC deck not run
+     - 61,046
+     - 943,058
+   * - r30
+     - bd4dc94
+     - ``bp_core``
+     - a second route ECO round, final, views, sign-off without DRC
+     - -1.085 (sign-off, slow)
+     - -4.57 (sign-off)
+     - \+0.116 (sign-off, fast)
+     - 29
+     - 0 router, 0 sign-off shorts; DRC deck not run
+     - 61,657
+     - 953,396
+   * - r30
+     - bd4dc94
+     - ``berthoudpass``
+     - GDS on r30's second-round views, sign-off without DRC
+     - \+0.544 (sign-off, slow)
+     - 0.000
+     - \+0.066 (sign-off, fast)
+     - not reported
+     - 0 router, DRC not run
+     - 14,252
+     - 301,025
 
 Records
 -------
@@ -410,6 +443,7 @@ Records
 - `r27 bp_core from synthesis to global route: long wires, edge pins, lone channel pins <r27_bp_core_grt_trials.rst>`_
 - `r28 bp_core detailed route stopped at the foot of the column <r28_bp_core_route_foot.rst>`_
 - `r29 bp_core with the foot of the column halved at global placement <r29_bp_core_column_foot.rst>`_
+- `r30 bp_core routed clean, two route ECO rounds, and the top on its views <r30_bp_core_routed_clean.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.

@@ -19,7 +19,7 @@ BP_CORE_ROUTE_THREADS := 14
 BP_CORE_ROUTE_ORFS = $(BP_CORE_ORFS) NUM_CORES=$(BP_CORE_ROUTE_THREADS)
 
 .PHONY: bp_core-synth bp_core-floorplan bp_core-place bp_core-check bp_core-check-fails \
-	bp_core-early bp_core-ci bp_core-timing bp_core-congestion bp_core-eco bp_core-abstract bp_core-picture bp_core-clean
+	bp_core-early bp_core-ci bp_core-timing bp_core-congestion bp_core-eco bp_core-abstract bp_core-picture bp_core-final-picture bp_core-clean
 
 bp_core-synth: $(BP_CORE)/synth.odb
 bp_core-floorplan: $(BP_CORE)/floorplan.odb
@@ -112,6 +112,11 @@ bp_core-abstract: $(BP_CORE)/bp_core.lef $(BP_CORE)/bp_core_slow.lib $(BP_CORE)/
 bp_core-picture: $(BP_CORE)/place.odb
 	DB=$(abspath $<) BOXES=$(abspath $(BP_CORE))/place_boxes.txt $(OPENROAD) -exit flow/common/picture.tcl
 	klayout -zz -r flow/common/picture.py -rd boxes=$(abspath $(BP_CORE))/place_boxes.txt -rd picture=$(abspath $(BP_CORE))/place.png
+
+# Picture of the final layout, instances by their first level of hierarchy
+bp_core-final-picture: $(BP_CORE)/final.odb
+	DB=$(abspath $<) BOXES=$(abspath $(BP_CORE))/final_boxes.txt $(OPENROAD) -exit flow/common/picture.tcl
+	klayout -zz -r flow/common/picture.py -rd boxes=$(abspath $(BP_CORE))/final_boxes.txt -rd picture=$(abspath $(BP_CORE))/final.png
 
 bp_core-clean:
 	rm -rf $(BP_CORE)/orfs $(BP_CORE)/stamps $(BP_CORE)/*.odb $(BP_CORE)/synth.v
@@ -264,9 +269,9 @@ $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco4.odb,$(BP_CORE)/route_eco3.o
 	ROUTE_ECO_RIP_REPORT=$(abspath $(BP_CORE))/route_eco3_drc.rpt))
 
 # Extraction, final reports and the GDS with the SRAMs merged
-# BP_CORE_ROUTE_ECO is the number of ECO rounds on the routed database, 0 to 4; run r30 signed off after one
+# BP_CORE_ROUTE_ECO is the number of ECO rounds on the routed database, 0 to 4; run r30 signed off after two
 # (runs r22 and r24, from another global route, after three and four)
-BP_CORE_ROUTE_ECO ?= 1
+BP_CORE_ROUTE_ECO ?= 2
 BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3 route_eco4).odb
 ifeq ($(BP_CORE_ROUTE_ECO),0)
 BP_CORE_ROUTED := $(BP_CORE)/route.odb
