@@ -211,10 +211,21 @@ signed off with every check but DRC, ``--record``, on commit bd4dc94's flow:
   now is.
 - Levels: ``bp_core``'s sign-off says FAIL.
 
-The flow's own report of the top's final stage clocks the top's ``core_clk``
-registers 0.58 to 1.80 ns after the pin at fast; ``make reports`` (flat
-timing, ``core_clk`` from the pad, the lane and output-window report) and
-``make output-drive-report`` have not run on this build, nor any DRC.
+``make flat-timing`` and ``make clock-report`` on the sign-off data of both
+levels::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS
+    func   slow       -1.085       -5.007      0.329        0.000
+    func   fast        0.945        0.000      0.066        0.000
+    shift  slow       14.940        0.000      0.329        0.000
+    shift  fast       17.677        0.000      0.066        0.000
+
+    core_clk at slow: insertion 4.048 ns (at most 3.5), spread 1.152 ns (at most 0.6)
+    core_clk at fast: insertion 1.971 ns, spread 0.647 ns
+
+The rest of ``make reports`` (lanes and output window, IR drop per rail,
+signal layers) and ``make output-drive-report`` have not run on this build,
+nor any DRC.
 
 A third ECO round was started on round 2's database (repair estimate +0.101
 ns setup, 272 nets changed). Its detailed route, slowed by the top's sign-off

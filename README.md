@@ -28,17 +28,18 @@ commit message.
 Figures for both levels come from run r30 (`bp_core` after its second route
 ECO round, the top on that round's views; sign-off without DRC on commit
 bd4dc94's flow), except where the source column names run r24 or r25: `make
-reports` (flat timing, `core_clk` tree, lanes and output window, IR drop per
-rail, signal layers) has not run on run r30, so those rows keep the figures of
-run r25's top with run r24's `bp_core` (commit a3dee12). The output bank
+flat-timing` and `make clock-report` ran on run r30's sign-off data; the rest
+of `make reports` (lanes and output window, IR drop per rail, signal layers)
+has not, so those rows keep the figures of run r25's top with run r24's
+`bp_core` (commit a3dee12). The output bank
 figures come from `make sso` (commit e138620), and bench figures from the
 sign-off runs' benches with `LANE_FIFO_DEPTH` = 4.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 100 MHz at 1.08 V, 125 C | top met in sign-off (+0.544 ns); `bp_core` -1.085 ns at slow on 19 endpoints (its first ECO round -1.651 ns; run r24 -0.660 ns); flat not run on r30 (r25 with r24: -0.660 ns) | r30 |
-| Hold | slow and fast corners | met at both levels in sign-off: top +0.066 ns at fast, `bp_core` +0.116 ns at fast; flat not run on r30 | r30 |
-| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 4.076 ns and 1.116 ns at slow, 0.678 ns spread at fast (insertion 2.030 ns at fast met) | `make clock-report`, r25 + r24 |
+| Core clock, setup | 100 MHz at 1.08 V, 125 C | top met in sign-off (+0.544 ns); `bp_core` -1.085 ns at slow on 19 endpoints (its first ECO round -1.651 ns; run r24 -0.660 ns); flat -1.085 ns, inside `bp_core` (`make flat-timing`) | r30 |
+| Hold | slow and fast corners | met at both levels in sign-off: top +0.066 ns at fast, `bp_core` +0.116 ns at fast; flat +0.066 ns at fast in both modes | r30 |
+| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 4.048 ns and 1.152 ns at slow, 0.647 ns spread at fast (insertion 1.971 ns at fast met) | `make clock-report`, r30 |
 | Port register skew (sign-off `clocks`) | at most 0.5 ns | met at both levels in sign-off | r25, r24 |
 | Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | met: 1.141 ns widest (lane 2), insertion 1.649 to 1.950 ns at slow | `make lane-output-report`, r25 |
 | Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | met at both corners: every pin settles at least 4.066 ns before and holds 3.882 ns after `out_clk` at slow. With the whole south bank switching through 2 nH bond wires the outputs move by at most 0.13 ns (estimate) | `make lane-output-report`, r25; `make sso` |
@@ -95,9 +96,8 @@ Open:
   memory beside the other runs).
 - The chip's LVS: 22 of 23 items pass (run r30); `bp_core` is not shown clean
   while its own sign-off is not a pass, though its own LVS is.
-- `core_clk` from the pad: 4.076 ns and 1.116 ns at slow against 3.5 and 0.6
-  ns, 0.678 ns spread at fast (runs r25 and r24; `make clock-report` has not
-  run on run r30). `bp_core`'s own tree alone spreads its registers by 0.67
+- `core_clk` from the pad: 4.048 ns and 1.152 ns at slow against 3.5 and 0.6
+  ns, 0.647 ns spread at fast (run r30, `make clock-report`). `bp_core`'s own tree alone spreads its registers by 0.67
   ns at slow (run r27 after the tree stage), the bank registers at the far
   ends of the channels being latest, so the tree inside `bp_core` has to
   change to meet the spread.
@@ -110,7 +110,8 @@ Open:
   (`make sso`) found the window held with the 30 mA and the 16 mA pads and an
   I/O ground bounce of 1.06 V at the fast corner for either. `make
   output-drive-report` (the routed window with 16 mA pads) has not run yet.
-- `make reports` has not run on run r30.
+- Of `make reports`, only flat timing and the `core_clk` report ran on run
+  r30; the lane and output-window, IR-drop and signal-layer reports did not.
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff.csv`
 holds the figures of run r30's sign-off of both levels (`bp_core` after its
