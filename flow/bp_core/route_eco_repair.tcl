@@ -72,7 +72,8 @@ foreach inst [$block getInsts] {
 # Give a buffer of its own to each register that hangs on a trunk net far from its driver
 # The tree builder left a few registers on nets between buffer levels, up to 748 um from the driver, whose clock
 # pin saw 214 ps of slew at typical in run r19 against 150. The buffer stands in for the leaf buffer that the
-# net's other sinks have, so the register's clock arrives about as before.
+# net's other sinks have, so the register's clock arrives about as before. From 200 um on: in run r30
+# u_slot_mgr/u_queue/tail[1], 209 um from its trunk buffer beside three leaf buffers, saw 157.6 ps.
 set um [expr {double([$block getDbUnitsPerMicron])}]
 set far_registers {}
 foreach net [$block getNets] {
@@ -99,7 +100,7 @@ foreach net [$block getNets] {
   lassign [$driver getLocation] x0 y0
   foreach term $registers {
     lassign [[$term getInst] getLocation] x y
-    if {(abs($x - $x0) + abs($y - $y0)) / $um > 500.0} {
+    if {(abs($x - $x0) + abs($y - $y0)) / $um > 200.0} {
       lappend far_registers [$term getInst]
     }
   }
