@@ -10,7 +10,7 @@ the revised design, row S4 from the first synthesis, which set the unit
 estimates of the plan against the synthesized units, and row S5 from the first
 global route of ``bp_core``. Every fix is part of
 *BerthoudPass-HLA specification* and *BerthoudPass-HLA interface*. The points
-still open (S3, the list structure in S4, and S5) are listed in *BerthoudPass-HLA
+still open (the list structure in S4, and S5) are listed in *BerthoudPass-HLA
 specification* (section Open decisions).
 
 Bench runs are named as in *BerthoudPass-HLA specification* (section
@@ -207,16 +207,17 @@ of the plan but has not been produced yet.
        slow and 1.06 V at fast, mostly from the output stage's own current
        while it switches, so a lower drive does not reduce it. The 16 mA pad
        also meets the window, with 0.24 ns of settle margin at slow against
-       0.42 ns. On the routed chip of run r18 the window report with the
-       30 mA pads finds every output settled at least 3.996 ns before
-       ``out_clk`` and held at least 3.918 ns after it at slow (4.438 and
-       4.245 ns at fast). The rule is to take the lowest drive that meets the
-       window on the routed chip, and the report has not run with the 16 mA
-       pads yet.
+       0.42 ns, and quiet outputs glitch less (0.39 V against 0.57 V). The
+       rule is to take the lowest drive that meets the window on the routed
+       chip with a full swing. Timed with 16 mA pads, the routed chip of run
+       r30 settles every output at least 4.034 ns before ``out_clk`` and
+       holds it 3.863 ns after at slow (4.443 and 4.268 ns at fast); the
+       4 mA pads miss their swing in the simulation. Every output pad is
+       now ``sg13g2_IOPadOut16mA``.
      - ``make sso`` (run record *Output bank switching with package
-       inductance*). Output window report at slow and fast on the routed chip
-       of run r18
-     - Open, drive choice
+       inductance*). ``make output-drive-report`` on the routed chip of run
+       r30 (run record *r30 bp_core routed from run r29's first passes*)
+     - Fixed, 16 mA pads
    * - S4
      - The first synthesis set the plan's unit estimates against the
        synthesized units. ``bp_core`` took 43,574 cells against 14,600. The

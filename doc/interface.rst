@@ -11,7 +11,7 @@ Pins
 ----
 
 Every input is an ``sg13g2_IOPadIn`` pad and every output an
-``sg13g2_IOPadOut30mA`` pad. Bus bit 0 is the least significant bit.
+``sg13g2_IOPadOut16mA`` pad. Bus bit 0 is the least significant bit.
 
 .. list-table::
    :header-rows: 1

@@ -1241,21 +1241,28 @@ the spread and the hold misses across the boundary. The top's tree is to be
 balanced against the insertion inside ``bp_core``, which these reports measure
 flat.
 
+Output drive
+------------
+
+Every output is an ``sg13g2_IOPadOut16mA`` pad, the lowest drive that meets the
+output window on the routed chip with a full swing. A simulation of the south
+output bank with 2 nH bond wires (``make sso``) found the window held at both
+corners with the 30 mA and the 16 mA pads (0.24 ns of settle margin at slow
+with 16 mA against 0.42 ns), an I/O ground bounce of about 1.06 V at fast for
+either, and smaller glitches on quiet outputs with 16 mA (0.39 V against
+0.57 V); the 4 mA pads miss their swing. On the routed chip of run r30, timed
+with 16 mA pads (``make output-drive-report``), every output settles at least
+4.034 ns before and holds 3.863 ns after ``out_clk`` at slow, with transitions
+up to 2.81 ns (4.443 and 4.268 ns at fast). The window report judges only the
+50% crossings: timed as 4 mA pads, the same chip passes it with transitions of
+10.6 ns at slow, longer than the period, so the swing is the output bank
+simulation's to judge.
+
 Open decisions
 --------------
 
 The following points are not settled yet.
 
-- The output drive is not chosen yet. A simulation of the south output bank
-  with 2 nH bond wires (``make sso``) found the window held at both corners with
-  the 30 mA pads, and with the 16 mA pads by a smaller settle margin (0.24 ns
-  against 0.42 ns at slow), with an I/O ground bounce of 0.23 V at slow and
-  1.06 V at fast for either. No IOVDD and IOVSS pair has to be added. On the
-  routed chip of run r23 the window report holds with the 30 mA pads (at least
-  4.074 ns settled before and 3.896 ns held after ``out_clk`` at slow). The
-  lowest drive that meets the output window report on the routed chip will be
-  taken, which may change the output pad type given in *BerthoudPass-HLA
-  interface* (section Pins).
 - The slot manager's stream buffers are the main cause of the size overrun. A
   list structure with fewer cells, which keeps the pairing rules of
   *BerthoudPass-HLA interface* (section Pairing) and the four grants a cycle, is

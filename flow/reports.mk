@@ -121,23 +121,25 @@ lane-output-report: $(REPORTS)/lanes/slow.txt $(REPORTS)/lanes/fast.txt
 		slow=$(REPORTS)/lanes/slow.txt fast=$(REPORTS)/lanes/fast.txt > $(REPORTS)/lanes/report.txt; \
 	status=$$?; cat $(REPORTS)/lanes/report.txt; exit $$status
 
-# The same window with the output pads timed as 16 mA pads, for the choice of output drive (an estimate: the
-# placement and wires are the 30 mA build's)
-OUTPUT_PAD_TRIAL := sg13g2_IOPadOut16mA
-$(REPORTS)/lanes_16mA/%.txt: FORCE $(ESTIMATES)
+# The same window with the output pads timed as another drive, for the choice of output drive (an estimate: the
+# placement and wires are those of the chip as built). The chip has 16 mA pads since the report of run r30 chose
+# them; the trial times the 30 mA pads it had before. OUTPUT_PAD_TRIAL=sg13g2_IOPadOut4mA times the lowest drive.
+OUTPUT_PAD_TRIAL := sg13g2_IOPadOut30mA
+$(REPORTS)/lanes_trial/%.txt: FORCE $(ESTIMATES)
 	$(call require,$(TOP_DB) $(filter-out placement,$(call top_parasitics,$*)) $(LIBERTY_berthoudpass_$*),berthoudpass final database and signoff run)
 	@mkdir -p $(@D)
 	@rm -f $@
-	$(call timed,lane-output-16mA-$*,$(REPORTS),CORNER=$* DB=$(TOP_DB) PARASITICS=$(call top_parasitics,$*) \
+	$(call timed,lane-output-trial-$*,$(REPORTS),CORNER=$* DB=$(TOP_DB) PARASITICS=$(call top_parasitics,$*) \
 		SDC=constraints/berthoudpass_func.sdc LIBERTY="$(LIBERTY_berthoudpass_$*)" TABLE=$@.new OUTPUT_PAD=$(OUTPUT_PAD_TRIAL) \
 		timeout $(REPORT_TIMEOUT) $(OPENROAD) -threads 1 -exit scripts/lane_output_report.tcl)
 	@mv $@.new $@
 
 .PHONY: output-drive-report
-output-drive-report: $(REPORTS)/lanes_16mA/slow.txt $(REPORTS)/lanes_16mA/fast.txt
+output-drive-report: $(REPORTS)/lanes_trial/slow.txt $(REPORTS)/lanes_trial/fast.txt
+	@echo "Output pads timed as $(OUTPUT_PAD_TRIAL)"
 	@$(PYTHON) scripts/lane_output_report.py $(addprefix --pad-liberty ,$(PAD_LIBERTY)) \
-		slow=$(REPORTS)/lanes_16mA/slow.txt fast=$(REPORTS)/lanes_16mA/fast.txt > $(REPORTS)/lanes_16mA/report.txt; \
-	status=$$?; cat $(REPORTS)/lanes_16mA/report.txt; exit $$status
+		slow=$(REPORTS)/lanes_trial/slow.txt fast=$(REPORTS)/lanes_trial/fast.txt > $(REPORTS)/lanes_trial/report.txt; \
+	status=$$?; cat $(REPORTS)/lanes_trial/report.txt; exit $$status
 
 # Tables with a late bit on lane 2 and a short hold on out_valid, which the report must refuse for those faults
 lane-output-report-fails:

@@ -15,12 +15,12 @@ set_propagated_clock [all_clocks]
 # Time the output pads as another drive, for the choice of drive: an estimate, with placement and wires as built
 if {[info exists ::env(OUTPUT_PAD)] && $::env(OUTPUT_PAD) ne ""} {
   set swapped 0
-  foreach inst [get_cells -filter "ref_name == sg13g2_IOPadOut30mA" *] {
+  foreach inst [get_cells -filter "ref_name =~ sg13g2_IOPadOut*" *] {
     replace_cell $inst $::env(OUTPUT_PAD)
     incr swapped
   }
   if {$swapped == 0} {
-    error "no sg13g2_IOPadOut30mA output pad to time as $::env(OUTPUT_PAD)"
+    error "no sg13g2_IOPadOut output pad to time as $::env(OUTPUT_PAD)"
   }
   puts "Output pads timed as $::env(OUTPUT_PAD): $swapped"
 }

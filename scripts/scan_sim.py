@@ -13,7 +13,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BENCH = ROOT / "sim" / "scan" / "berthoudpass_scan_tb.sv"
-MODELS = [ROOT / "sim" / "scan" / name for name in ("sg13g2_slgcp_1.v", "sg13g2_IOPadIn.v", "sg13g2_IOPadOut30mA.v")]
+MODELS = [ROOT / "sim" / "scan" / name for name in ("sg13g2_slgcp_1.v", "sg13g2_IOPadIn.v", "sg13g2_IOPadOut16mA.v")]
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "p2c", "L_HI", "L_LO", "A_DOUT"}
 SYNCHRONIZER = re.compile(r"u_stage_[12]$|sync")
 LANE_RESET = re.compile(r"(^|/)(lane_reset\[|lane_reset_r\[|cfg_lane_reset\[|control\[)")

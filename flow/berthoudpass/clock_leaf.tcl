@@ -13,7 +13,7 @@ proc place_out_clk_on_leaf { } {
   set registers {}
   set nearest ""
   foreach output_pad [$block getInsts] {
-    if { [[$output_pad getMaster] getName] ne "sg13g2_IOPadOut30mA" || [$output_pad getName] eq "u_pad_out_clk" } {
+    if { [[$output_pad getMaster] getName] ne "sg13g2_IOPadOut16mA" || [$output_pad getName] eq "u_pad_out_clk" } {
       continue
     }
     set net [[$output_pad findITerm c2p] getNet]

@@ -5,7 +5,7 @@ import sys
 import klayout.db as db
 
 SUPPLIES = ["sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"]
-SIGNALS = ["sg13g2_IOPadIn", "sg13g2_IOPadOut30mA"]
+SIGNALS = ["sg13g2_IOPadIn", "sg13g2_IOPadOut16mA"]
 FILLERS = ["sg13g2_Filler200", "sg13g2_Filler400", "sg13g2_Filler1000", "sg13g2_Filler2000", "sg13g2_Filler4000",
            "sg13g2_Filler10000"]
 SLOT = 80000

@@ -149,7 +149,7 @@ foreach lane {0 1 2 3} {
 
 # Put each output register, and the out_clk inverter, beside its pad
 foreach pad [$block getInsts] {
-  if { [[$pad getMaster] getName] ne "sg13g2_IOPadOut30mA" || [$pad findITerm c2p] eq "NULL" } {
+  if { [[$pad getMaster] getName] ne "sg13g2_IOPadOut16mA" || [$pad findITerm c2p] eq "NULL" } {
     continue
   }
   set box [$pad getBBox]

@@ -1,6 +1,6 @@
 // Output pad, logic only
 
-module sg13g2_IOPadOut30mA (
+module sg13g2_IOPadOut16mA (
   input  wire c2p,
   output wire pad
 );
