@@ -259,13 +259,46 @@ wire-layers-fails:
 	if [ $$status -eq 0 ]; then echo "check_wire_layers.py passed wires above Metal4"; exit 1; fi; \
 	echo "check_wire_layers.py refused the wires above Metal4, as it must"
 
+# Antennas across the partition's edge, with the kit's antenna deck made stricter (scripts/antenna_strict.py):
+# sign-off's antenna check reads each level's own wires, and the kit's deck counts a diode that only a higher
+# metal joins, so neither sees a top wire that reaches a gate inside bp_core unprotected on a lower metal
+ANTENNA_TIMEOUT ?= 7200
+.PHONY: antenna-strict antenna-strict-fails
+antenna-strict:
+	$(call require,$(BUILD)/berthoudpass/final.gds,berthoudpass-gds)
+	@mkdir -p $(REPORTS)/antenna
+	@rm -f $(REPORTS)/antenna/chip.lyrdb $(REPORTS)/antenna/chip.log
+	$(PYTHON) scripts/antenna_strict.py deck $(REPORTS)/antenna/strict.drc
+	$(call timed,antenna-strict,$(REPORTS),timeout $(ANTENNA_TIMEOUT) klayout -b -r $(REPORTS)/antenna/strict.drc \
+		-rd input=$(abspath $(BUILD)/berthoudpass/final.gds) -rd topcell=berthoudpass -rd report=$(abspath $(REPORTS)/antenna/chip.lyrdb) \
+		-rd log=$(abspath $(REPORTS)/antenna/chip.log))
+	@$(PYTHON) scripts/antenna_strict.py report $(REPORTS)/antenna/chip.lyrdb $(REPORTS)/antenna/chip.log \
+		> $(REPORTS)/antenna/chip.txt; status=$$?; cat $(REPORTS)/antenna/chip.txt; exit $$status
+
+# An inverter whose input hangs on 1,000 um of Metal2 with no diode, which the check must refuse
+antenna-strict-fails:
+	@mkdir -p $(REPORTS)/antenna
+	@rm -f $(REPORTS)/antenna/fault.lyrdb $(REPORTS)/antenna/fault.log
+	@$(PYTHON) scripts/antenna_strict.py deck $(REPORTS)/antenna/strict.drc
+	@$(PYTHON) scripts/antenna_strict.py fault $(REPORTS)/antenna/fault.gds
+	@timeout 600 klayout -b -r $(REPORTS)/antenna/strict.drc -rd input=$(abspath $(REPORTS)/antenna/fault.gds) -rd topcell=antenna_fault \
+		-rd report=$(abspath $(REPORTS)/antenna/fault.lyrdb) -rd log=$(abspath $(REPORTS)/antenna/fault.log) > $(REPORTS)/antenna/fault.out 2>&1 \
+		|| { echo "antenna-strict-fails: klayout failed on the fault"; tail -n 20 $(REPORTS)/antenna/fault.out; exit 1; }
+	@$(PYTHON) scripts/antenna_strict.py report $(REPORTS)/antenna/fault.lyrdb $(REPORTS)/antenna/fault.log \
+		> $(REPORTS)/antenna/fault.txt; status=$$?; cat $(REPORTS)/antenna/fault.txt; \
+	if ! grep -q '^FAIL antenna Ant.b_Metal2:' $(REPORTS)/antenna/fault.txt; then echo "antenna_strict.py missed Ant.b_Metal2"; exit 1; fi; \
+	if [ $$status -ne 1 ]; then echo "antenna_strict.py did not refuse the fault (status $$status)"; exit 1; fi; \
+	echo "antenna_strict.py refused the unprotected gate, as it must"
+
 # Every report of the project's own, and each of its checks shown to refuse a faulty input. The flat sessions
 # serve both flat-timing and clock-report, so those two share one make call.
-reports-fails: constraints-check-fails lane-output-report-fails flat-timing-fails clock-report-fails ir-report-fails
+reports-fails: constraints-check-fails lane-output-report-fails flat-timing-fails clock-report-fails ir-report-fails \
+	antenna-strict-fails
 
 reports: reports-fails
 	@failed=""; \
-	for targets in constraints-check lane-output-report "flat-timing clock-report" ir-report "wire-layers wire-layers-fails"; do \
+	for targets in constraints-check lane-output-report "flat-timing clock-report" ir-report "wire-layers wire-layers-fails" \
+		antenna-strict; do \
 		$(MAKE) --no-print-directory -k $$targets || failed="$$failed $$targets"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "reports: FAIL in$$failed"; exit 1; fi; \
