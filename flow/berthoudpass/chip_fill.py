@@ -17,6 +17,9 @@ ACTIV_FILLER = (1, 22)
 GATPOLY_FILLER = (5, 22)
 EDGE_SEAL = (39, 0)
 METAL_NOFILL = [(8, 23), (10, 23), (30, 23), (50, 23), (67, 23), (126, 23), (134, 23)]
+SRAM_NOFILL = [(8, 23), (10, 23), (30, 23), (50, 23)]
+SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+SRAMS = 10
 
 print(f"chip_fill: reading {in_gds}", flush=True)
 layout = pya.Layout()
@@ -72,15 +75,27 @@ gatpoly_area = fill("gatpoly_fill", GATPOLY_FILLER, GATPOLY_FILL, GATPOLY_PITCH)
 if activ_area <= 0 or gatpoly_area <= 0:
     sys.exit("chip_fill: no fill placed")
 
-# Mark bp_core, the keep-out and the pad ring cells as closed to metal fill.
-# bp_core fills its own layout, and the keep-out is held for blocks added later.
+# Mark the keep-out, the pad ring cells and the SRAMs' Metal1 to Metal4 as closed to metal fill. The keep-out is
+# held for the blocks inherited from the previous part; the SRAMs draw those layers themselves. The rest of
+# bp_core takes the kit's metal fill in the chip's top cell, clear of its wires: bp_core's own layout has no
+# fill, and run r30's chip DRC found 25 windows of 800 um over it under Metal5's 25% (M5Fil.h).
 closed = pya.Region()
-for kind in ("macro", "pad", "keepout"):
+for kind in ("pad", "keepout"):
     for box in boxes[kind]:
         closed.insert(box)
 closed.merge()
 for layer in METAL_NOFILL:
     chip.shapes(layout.layer(*layer)).insert(closed)
+srams = pya.Region()
+for instance in chip.begin_instances_rec():
+    if instance.inst_cell().name == SRAM:
+        srams.insert(instance.inst_cell().bbox().transformed(instance.trans() * instance.inst_trans()))
+if srams.count() != SRAMS:
+    sys.exit(f"chip_fill: {srams.count()} SRAMs found in the layout, {SRAMS} expected")
+srams.merge()
+for layer in SRAM_NOFILL:
+    chip.shapes(layout.layer(*layer)).insert(srams)
+print(f"chip_fill: {SRAMS} SRAMs closed to fill on Metal1 to Metal4", flush=True)
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
