@@ -115,5 +115,22 @@ if {$added > 0} {
   set channel [open $::env(REPORTS_DIR)/5_route_hold_eco_drc.rpt]
   puts "route hold eco: [regexp -all -line {^\s*violation type:} [read $channel]] routing violations"
   close $channel
+  # Antennas of the nets routed again, repaired once as the routing stage does: in runs r30 and r31 the route
+  # stage's own check found none, and sign-off, after this ECO had routed 448 nets again, found net2062 at
+  # u_lane2/_1578_/B_N over the ratio on Metal2 (298 against 200)
+  set antenna_nets [check_antennas]
+  puts "route hold eco: $antenna_nets nets over the antenna ratio after routing the changes"
+  if {$antenna_nets > 0} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hold_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+      -droute_end_iter 10 -verbose 1
+    if {![design_is_routed]} {
+      error "Design has unrouted nets."
+    }
+    set channel [open $::env(REPORTS_DIR)/5_route_hold_eco_drc.rpt]
+    puts "route hold eco: [regexp -all -line {^\s*violation type:} [read $channel]] routing violations after antenna repair"
+    close $channel
+    puts "route hold eco: [check_antennas] nets over the antenna ratio after repair"
+  }
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

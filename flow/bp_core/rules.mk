@@ -269,9 +269,9 @@ $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco4.odb,$(BP_CORE)/route_eco3.o
 	ROUTE_ECO_RIP_REPORT=$(abspath $(BP_CORE))/route_eco3_drc.rpt))
 
 # Extraction, final reports and the GDS with the SRAMs merged
-# BP_CORE_ROUTE_ECO is the number of ECO rounds on the routed database, 0 to 4; run r30 signed off after two
-# (runs r22 and r24, from another global route, after three and four)
-BP_CORE_ROUTE_ECO ?= 2
+# BP_CORE_ROUTE_ECO is the number of ECO rounds on the routed database, 0 to 4; run r31 signed off after three
+# (run r30 after two; runs r22 and r24, from another global route, after three and four)
+BP_CORE_ROUTE_ECO ?= 3
 BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3 route_eco4).odb
 ifeq ($(BP_CORE_ROUTE_ECO),0)
 BP_CORE_ROUTED := $(BP_CORE)/route.odb
