@@ -213,10 +213,13 @@ of the plan but has not been produced yet.
        r30 settles every output at least 4.034 ns before ``out_clk`` and
        holds it 3.863 ns after at slow (4.443 and 4.268 ns at fast); the
        4 mA pads miss their swing in the simulation. Every output pad is
-       now ``sg13g2_IOPadOut16mA``.
+       now ``sg13g2_IOPadOut16mA``, and the chip built with them (run r31)
+       settles every output at least 4.004 ns before ``out_clk`` and holds it
+       3.872 ns after at slow.
      - ``make sso`` (run record *Output bank switching with package
        inductance*). ``make output-drive-report`` on the routed chip of run
-       r30 (run record *r30 bp_core routed from run r29's first passes*)
+       r30 (run record *r31 bp_core's third route ECO round, 16 mA output pads,
+       and metal fill over bp_core*)
      - Fixed, 16 mA pads
    * - S4
      - The first synthesis set the plan's unit estimates against the

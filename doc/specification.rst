@@ -1253,7 +1253,9 @@ either, and smaller glitches on quiet outputs with 16 mA (0.39 V against
 0.57 V); the 4 mA pads miss their swing. On the routed chip of run r30, timed
 with 16 mA pads (``make output-drive-report``), every output settles at least
 4.034 ns before and holds 3.863 ns after ``out_clk`` at slow, with transitions
-up to 2.81 ns (4.443 and 4.268 ns at fast). The window report judges only the
+up to 2.81 ns (4.443 and 4.268 ns at fast); the chip built with them (run
+r31) settles at least 4.004 ns before and holds 3.872 ns after at slow (4.434
+and 4.272 ns at fast). The window report judges only the
 50% crossings: timed as 4 mA pads, the same chip passes it with transitions of
 10.6 ns at slow, longer than the period, so the swing is the output bank
 simulation's to judge.

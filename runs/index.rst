@@ -411,6 +411,28 @@ the DRC count of the detailed router.
      - 0 router, DRC not run
      - 14,252
      - 301,025
+   * - r31
+     - e9c75d1
+     - ``bp_core``
+     - a third route ECO round on r30's second, final, views, sign-off; DRC on its own
+     - -0.502 (sign-off, slow)
+     - -4.10 (sign-off)
+     - \+0.114 (sign-off, fast)
+     - 29
+     - 0 router, 0 sign-off shorts; DRC deck: no marker counted (1,032 inside the SRAMs' black boxes)
+     - 61,721
+     - 954,612
+   * - r31
+     - 53cfbdb
+     - ``berthoudpass``
+     - 16 mA output pads, GDS with metal fill over ``bp_core`` on r31's views, sign-off; DRC on its own, extra rules stopped
+     - \+0.504 (sign-off, slow)
+     - 0.000
+     - \+0.073 (sign-off, fast)
+     - not reported
+     - 0 router; DRC deck: 13 density markers, other decks in the record
+     - 14,254
+     - 301,036
 
 Records
 -------
@@ -444,6 +466,7 @@ Records
 - `r28 bp_core detailed route stopped at the foot of the column <r28_bp_core_route_foot.rst>`_
 - `r29 bp_core with the foot of the column halved at global placement <r29_bp_core_column_foot.rst>`_
 - `r30 bp_core routed clean, two route ECO rounds, and the top on its views <r30_bp_core_routed_clean.rst>`_
+- `r31 bp_core's third route ECO round, 16 mA output pads, and metal fill over bp_core <r31_bp_core_third_eco_16mA.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.
