@@ -277,6 +277,9 @@ now timing the former 30 mA pads on this chip: 4.019 and 3.905 ns at slow.
 ``make ir-report``: floorplan checks pass at both levels; VDD 0.870% and VSS
 0.787% summed. ``make wire-layers``: no signal wire above Metal5 at either
 level.
+``make scan-sim`` on run r31's placed databases, with the scan model of the
+16 mA pad: every chain shifts its pattern intact with the expected length
+(2,113 to 2,117 cycles).
 
 DRC
 ---
@@ -302,3 +305,22 @@ deck finds no marker. The front-end and back-end decks had not finished when
 the work was landed (on run r30's GDS the front end found no marker). The extra rules were stopped once they
 had reached 17 GB, to keep the memory that CI and the other runs needed; on
 run r30's GDS the kernel had killed them at 29 GB.
+
+Antennas across the partition's edge
+------------------------------------
+
+``make antenna-strict`` (commit 47d1d0c) ran on run r31's chip GDS in 96
+minutes, one thread, beside the DRC runs. Sign-off's antenna check reads each
+level's own wires, and the kit's deck counts a diode that only a higher metal
+joins; the stricter copy counts a diode only at the layers that already join
+it. It marks two places, each two gates (an NMOS and a PMOS) over the ratio
+from Metal4 up, 16 markers in all:
+
+- at (970.9 to 971.8, 1784.8 to 1787.2 um), inside bank 4's SRAM;
+- at (1026.4, 435.2 to 437.9 um), in the 3.8 um between the top's last row
+  of cells (which ends at 434.7 um) and ``bp_core``'s south edge (438.48 um),
+  where the top's database holds no cell.
+
+Neither was traced to its net in the time left; the check fails and has a
+pending row. ``make antenna-strict-fails`` shows it refusing an inverter whose
+input hangs on 1,000 um of Metal2 with no diode.

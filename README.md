@@ -69,7 +69,8 @@ top (met at both corners), the static IR drop summed per rail (met), the
 output drive (review row S3: 16 mA pads, the lowest drive that meets the
 window with a full swing), and the project's reports of flat timing,
 `core_clk` tree, IR drop, routed signal layers and antennas across the
-partition's edge, each seen to refuse a faulty input. In sign-off (run r31)
+partition's edge, each seen to refuse a faulty input (the last of them fails
+on run r31, see below). In sign-off (run r31)
 both levels pass equivalence, RTL, structure, crossings, exceptions,
 placement, grid, parasitics, corners, constraints, bench, coverage, mutants,
 gate-level simulation, power and IR drop; the top passes its timing, clock,
@@ -98,6 +99,11 @@ Open:
   fill over `bp_core` (run r31) cleared the 35 windows of Metal3 to Metal5.
   Its front-end and back-end decks had not finished on run r31's GDS when
   this was written.
+- Antennas across `bp_core`'s edge (`make antenna-strict`, run r31): the
+  stricter antenna deck marks two places, each two gates over the ratio from
+  Metal4 up: inside bank 4's SRAM, and in the 3.8 um gap between the top's
+  last row and `bp_core`'s south edge, where the top holds no cell. Neither
+  was traced.
 - The chip's LVS: 22 of 23 items pass (run r31); `bp_core` is not shown clean
   while its own sign-off is not a pass, though its own LVS is.
 - `core_clk` from the pad: 4.045 ns and 1.150 ns at slow against 3.5 and 0.6
