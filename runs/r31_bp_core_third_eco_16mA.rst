@@ -301,8 +301,8 @@ is left: the global densities of Activ (33.5%), Metal1 (32.0%) and Metal2
 (31.2%) under 35%, six Metal1 windows along the north band (the lowest 24.6%
 and under), three Metal2 windows along the east strip and one Activ window at
 the northeast corner, which holds the keep-out (22.4%), under 25%. The wells
-deck finds no marker. The front-end and back-end decks had not finished when
-the work was landed (on run r30's GDS the front end found no marker). The extra rules were stopped once they
+deck finds no marker. The front end finds no marker (42 minutes).
+The back-end deck had not finished when the work was landed. The extra rules were stopped once they
 had reached 17 GB, to keep the memory that CI and the other runs needed; on
 run r30's GDS the kernel had killed them at 29 GB.
 

@@ -97,8 +97,8 @@ Open:
   32.0%, 31.2%) and ten 800 um windows under 25% (Metal1 along the north,
   Metal2 along the east strip, Activ at the keep-out's corner); the metal
   fill over `bp_core` (run r31) cleared the 35 windows of Metal3 to Metal5.
-  Its front-end and back-end decks had not finished on run r31's GDS when
-  this was written.
+  Its front end and wells find no marker; its back end had not finished on
+  run r31's GDS when this was written.
 - Antennas across `bp_core`'s edge (`make antenna-strict`, run r31): the
   stricter antenna deck marks two places, each two gates over the ratio from
   Metal4 up: inside bank 4's SRAM, and in the 3.8 um gap between the top's
