@@ -96,7 +96,8 @@ Open:
   deck finds the global Activ, Metal1 and Metal2 densities under 35% (33.5%,
   32.0%, 31.2%) and ten 800 um windows under 25% (Metal1 along the north,
   Metal2 along the east strip, Activ at the keep-out's corner); the metal
-  fill over `bp_core` (run r31) cleared the 35 windows of Metal3 to Metal5.
+  fill over `bp_core` (run r31) cleared the 27 windows of Metal3 to Metal5
+  that run r30's GDS had, and Metal1's went from 9 to 6, Metal2's from 8 to 3.
   Its front end and wells find no marker; its back end had not finished on
   run r31's GDS when this was written.
 - Antennas across `bp_core`'s edge (`make antenna-strict`, run r31): the
