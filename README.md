@@ -98,8 +98,9 @@ Open:
   Metal2 along the east strip, Activ at the keep-out's corner); the metal
   fill over `bp_core` (run r31) cleared the 27 windows of Metal3 to Metal5
   that run r30's GDS had, and Metal1's went from 9 to 6, Metal2's from 8 to 3.
-  Its front end and wells find no marker; its back end had not finished on
-  run r31's GDS when this was written.
+  Its front end and wells find no marker; its back end marks only the ten
+  SRAMs' Metal1 pins as off the 5 nm grid (1,024 in each, the kit's layout)
+  and the bond pads' recommended exit length, which sign-off does not count.
 - Antennas across `bp_core`'s edge (`make antenna-strict`, run r31): the
   stricter antenna deck marks two places, each two gates over the ratio from
   Metal4 up: inside bank 4's SRAM, and in the 3.8 um gap between the top's
