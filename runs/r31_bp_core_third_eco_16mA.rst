@@ -302,7 +302,7 @@ is left: the global densities of Activ (33.5%), Metal1 (32.0%) and Metal2
 and under), three Metal2 windows along the east strip and one Activ window at
 the northeast corner, which holds the keep-out (22.4%), under 25%. The wells
 deck finds no marker. The front end finds no marker (42 minutes).
-The back end (27 minutes) marks 10,240 places of metal1_pin_Offgrid, 1,024
+The back end (53 minutes) marks 10,240 places of metal1_pin_Offgrid, 1,024
 inside each of the ten SRAMs (the kit's layout, which ``bp_core``'s own run
 reads as a black box), and 1,329 of Pad.fR at the bond pads (a recommended
 exit length, which sign-off notes and does not count), and nothing else. Since
