@@ -40,6 +40,21 @@ report_eco_slack before
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
 
+# Note every cell's place and master, to find what the repair touched
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair judged on the extracted wires, before any net is estimated (extracted_fix.tcl explains); the nets whose
+# driver it moves to a buffer keep their extracted wire from the buffer on, in a rewritten SPEF that this session
+# reads from here on
+if {[info exists ::env(ROUTE_ECO_EXTRACTED_FIX)] && $::env(ROUTE_ECO_EXTRACTED_FIX)} {
+  source [file dirname [info script]]/extracted_fix.tcl
+  set spef [xfix::run $spef read_corner_spefs]
+  report_eco_slack "extracted repair"
+}
+
 # Take the signal wires and guides off, and read the extracted parasitics back
 set taken 0
 foreach net [$block getNets] {
@@ -63,11 +78,6 @@ report_eco_slack "before, wires off"
 source [file dirname [info script]]/scan_ports.tcl
 remove_stale_scan_out_ties
 
-# Note every cell's place and master, to find what the repair touched
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
 
 # Give a buffer of its own to each register that hangs on a trunk net far from its driver
 # The tree builder left a few registers on nets between buffer levels, up to 748 um from the driver, whose clock
@@ -157,10 +167,14 @@ if {[info exists ::env(ROUTE_ECO_REPAIR)] && !$::env(ROUTE_ECO_REPAIR)} {
   report_eco_slack "after repair_design"
   # The nets that the repair changes are estimated from placement, and in run r19 they came out longer once
   # routed (repair +0.051 ns, sign-off -2.352 ns): repair setup with a margin for that
-  set setup_margin [expr {[info exists ::env(ROUTE_ECO_SETUP_MARGIN)] ? $::env(ROUTE_ECO_SETUP_MARGIN) : 0.25}]
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  # A round with ROUTE_ECO_SETUP_REPAIR = 0 leaves setup to the extracted repair: in run r31 this repair's own
+  # buffers, judged on placement estimates, made the worst path
+  if {![info exists ::env(ROUTE_ECO_SETUP_REPAIR)] || $::env(ROUTE_ECO_SETUP_REPAIR)} {
+    set setup_margin [expr {[info exists ::env(ROUTE_ECO_SETUP_MARGIN)] ? $::env(ROUTE_ECO_SETUP_MARGIN) : 0.25}]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
   # Hold margin: in run r20 the repair's estimate was +0.050 ns and sign-off read -0.057 ns at fast on SRAM data
   # inputs (the SRAM clock buffers' routed input wires came out slower than estimated), so 0.15 ns
   set hold_margin [expr {[info exists ::env(ROUTE_ECO_HOLD_MARGIN)] ? $::env(ROUTE_ECO_HOLD_MARGIN) : 0.15}]

@@ -218,7 +218,7 @@ bp_core-route-round:
 # Timing ECO on the routed database, from extracted parasitics: repair with the wires off in memory, carry the
 # changes into the routed database, route them (route_eco_repair.tcl explains the three sessions). A round takes
 # the database $(2) and writes $(1); logs are named bp_core-route-eco$(3)-*.
-BP_CORE_ECO_INPUTS := $(BP_CORE_FLOW)/route_eco_repair.tcl $(BP_CORE_FLOW)/route_eco_apply.py \
+BP_CORE_ECO_INPUTS := $(BP_CORE_FLOW)/route_eco_repair.tcl $(BP_CORE_FLOW)/extracted_fix.tcl $(BP_CORE_FLOW)/spef_driver.py $(BP_CORE_FLOW)/route_eco_apply.py \
 	$(BP_CORE_FLOW)/route_eco_guides.tcl $(BP_CORE_FLOW)/route_eco_guides.py $(BP_CORE_FLOW)/sram_guides.tcl \
 	$(BP_CORE_FLOW)/route_eco_route.tcl $(BP_CORE_FLOW)/route_round.tcl $(BP_CORE_FLOW)/snap.tcl $(BP_CORE_FLOW)/scan_ports.tcl \
 	flow/common/corner_spef.tcl
@@ -262,11 +262,11 @@ BP_CORE_ECO_RIP = $(if $(wildcard $(1:.odb=_drc.rpt)),ROUTE_ECO_RIP_REPORT=$(abs
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco.odb,$(BP_CORE)/route.odb,,$$(call BP_CORE_ECO_RIP,$(BP_CORE)/route.odb)))
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco2.odb,$(BP_CORE)/route_eco.odb,2,$$(call BP_CORE_ECO_RIP,$(BP_CORE)/route_eco.odb)))
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco3.odb,$(BP_CORE)/route_eco2.odb,3,$$(call BP_CORE_ECO_RIP,$(BP_CORE)/route_eco2.odb)))
-# A fourth round only routes again: no repair, and the nets that round 3's last detailed route left in violation
-# lose their wires too (in run r22 a net across bank 7's SRAM on Metal4 shorted to its supplies, as it had since
-# run r17, and one at the south edge shorted VDD to VSS in LVS); round 3 must have kept its report
-$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco4.odb,$(BP_CORE)/route_eco3.odb,4,ROUTE_ECO_REPAIR=0 \
-	ROUTE_ECO_RIP_REPORT=$(abspath $(BP_CORE))/route_eco3_drc.rpt))
+# A fourth round repairs on the extracted wires alone (extracted_fix.tcl), then hold, and takes the wires off the
+# nets that round 3's last detailed route left in violation too; its setup repair on placement estimates is left
+# out, since in run r31 the third round's own buffers made the worst path. Round 3 must have kept its report.
+$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco4.odb,$(BP_CORE)/route_eco3.odb,4,ROUTE_ECO_EXTRACTED_FIX=1 \
+	ROUTE_ECO_SETUP_REPAIR=0 ROUTE_ECO_RIP_REPORT=$(abspath $(BP_CORE))/route_eco3_drc.rpt))
 
 # Extraction, final reports and the GDS with the SRAMs merged
 # BP_CORE_ROUTE_ECO is the number of ECO rounds on the routed database, 0 to 4; run r31 signed off after three

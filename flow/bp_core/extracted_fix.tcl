@@ -1,0 +1,343 @@
+# Setup and electrical repair judged on the extracted wires
+#
+# The route ECO's repair_timing judges each net that it changes on placement estimates, which came out short of
+# the routed wires: in run r31 the third round repaired setup to +0.101 ns on its estimates, and sign-off read
+# -0.502 ns. A buffer that it put on the crossbar's read-return chain (u_release/rebuffer13687, buf_2) drove 61 fF
+# once routed and took 0.460 ns; that path had been at -0.004 ns before the round. The links of that chain are
+# driven by sg13g2_inv_1 and sg13g2_nand3_1 gates over 50 to 104 fF of extracted wire (1.474 ns for one stage).
+#
+# This step judges every change on the extracted parasitics, before any net is estimated:
+# - a resized cell keeps its nets' extracted parasitics, so each size of a driver is tried and timed in place, and
+#   kept only where the total negative slack improves and the worst slack does not get worse;
+# - a weak driver that has no larger size, or whose stage stays slow at its largest, gets a buffer beside it, and
+#   the buffer takes over the driver's net with its routed wire: the net's SPEF section is rewritten to start at
+#   the buffer's output (spef_driver.py) and read again, and the driver drives a new short net to the buffer.
+# Candidates are the drivers on paths under the slack target, the drivers of nets over their slew limit, and the
+# pins over their capacitance limit, at the corner that binds.
+#
+# xfix::run SPEF READER: SPEF is the nominal extraction that the session has read, READER a command prefix that
+# reads a SPEF file into the session's corners. Returns the SPEF file that holds the rewritten nets.
+
+namespace eval xfix {
+  variable target [expr {[info exists ::env(ROUTE_ECO_FIX_TARGET)] ? $::env(ROUTE_ECO_FIX_TARGET) : 0.15}]
+  variable min_stage 0.30
+  variable buffer_stage 0.50
+  variable buffer_cap 0.030
+  variable buffer_cell sg13g2_buf_4
+  variable passes 5
+  variable resized 0
+  variable buffered 0
+  variable here [file dirname [file normalize [info script]]]
+}
+
+proc xfix::escape { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc xfix::pin { name } {
+  set pin [get_pins -quiet [escape $name]]
+  if {[llength $pin] != 1} {
+    error "xfix: pin $name found [llength $pin] times"
+  }
+  return $pin
+}
+
+proc xfix::score { } {
+  return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max]]
+}
+
+proc xfix::state { label } {
+  lassign [score] wns tns
+  puts [format "xfix %s: setup %.3f ns, tns %.3f ns, resized %d, buffered %d" $label [sta::time_sta_ui $wns] \
+    [sta::time_sta_ui $tns] $xfix::resized $xfix::buffered]
+}
+
+# The liberty cell's family and size: sg13g2_nand2_1 is {sg13g2_nand2 1}
+proc xfix::family { cell } {
+  if {![regexp {^(.*)_([0-9]+)$} $cell -> base size]} {
+    return {}
+  }
+  return [list $base $size]
+}
+
+# Larger sizes of a cell that have a layout and are not barred
+proc xfix::upsizes { cell } {
+  set family [family $cell]
+  if {$family eq {}} {
+    return {}
+  }
+  lassign $family base size
+  set sizes {}
+  foreach lib_cell [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $lib_cell]
+    if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> other] || $other <= $size} {
+      continue
+    }
+    if {[[ord::get_db] findMaster $name] eq "NULL" || [dont_use $name]} {
+      continue
+    }
+    lappend sizes [list $other $name]
+  }
+  return [lmap entry [lsort -integer -index 0 -unique $sizes] { lindex $entry 1 }]
+}
+
+proc xfix::dont_use { name } {
+  if {![info exists ::env(DONT_USE_CELLS)]} {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc xfix::db_inst { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [escape $name]]
+  }
+  return $inst
+}
+
+# A driver that may be changed: a placed standard cell's output, or an SRAM output (buffered only), on no clock
+proc xfix::changeable { pin_name } {
+  set instance [file dirname $pin_name]
+  set inst [db_inst $instance]
+  if {$inst eq "NULL" || ([$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock])} {
+    return 0
+  }
+  set term [$inst findITerm [file tail $pin_name]]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$term getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getFirstOutput] ne $term} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {[string match *clk* $master] || [string match *antenna* $master] || [string match *tie* $master]} {
+    return 0
+  }
+  return 1
+}
+
+# Stages of the paths under the target: {pin cell delay cap} of each driver, slowest first, one entry a driver
+proc xfix::path_stages { } {
+  variable target
+  variable min_stage
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $target \
+    -fields {cap slew} -format full -digits 4
+  set text [sta::redirect_string_end]
+  set stages [dict create]
+  set in_data 0
+  foreach line [split $text "\n"] {
+    if {[string match "Startpoint:*" $line]} {
+      set in_data 1
+    } elseif {[string match "*data arrival time*" $line]} {
+      set in_data 0
+    }
+    if {!$in_data} {
+      continue
+    }
+    if {[regexp {^\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[v^]\s+(\S+)\s+\((\S+)\)\s*$} $line \
+           -> cap slew delay time pin cell] && $delay >= $min_stage} {
+      if {![dict exists $stages $pin] || [lindex [dict get $stages $pin] 1] < $delay} {
+        dict set stages $pin [list $cell $delay $cap]
+      }
+    }
+  }
+  set list {}
+  dict for {pin entry} $stages {
+    lappend list [list $pin {*}$entry]
+  }
+  return [lsort -real -decreasing -index 2 $list]
+}
+
+# Drivers of nets over their slew limit and pins over their capacitance limit
+proc xfix::electrical_drivers { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [escape $name]]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers $name
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_full_name $driver]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+# Try each larger size of an instance; keep the best that improves the total negative slack without making the
+# worst slack or any limit worse, where must_fix asks for the net's limits to be met
+proc xfix::try_sizes { instance must_fix } {
+  set cell_object [get_cells [escape $instance]]
+  set cell [get_property $cell_object ref_name]
+  set sizes [upsizes $cell]
+  if {$sizes eq {}} {
+    return 0
+  }
+  lassign [score] wns0 tns0
+  set best $cell
+  set best_score [list $wns0 $tns0]
+  set base_violations [expr {$must_fix ? [driver_violations $instance] : 0}]
+  foreach size $sizes {
+    replace_cell $cell_object $size
+    lassign [score] wns tns
+    set ok [expr {$wns >= [lindex $best_score 0] - 0.5e-12 && $tns > [lindex $best_score 1] + 0.5e-12}]
+    if {$must_fix} {
+      set violations [driver_violations $instance]
+      if {$violations < $base_violations && $wns >= $wns0 - 0.5e-12} {
+        set ok 1
+        set base_violations $violations
+      }
+    }
+    if {$ok} {
+      set best $size
+      set best_score [list $wns $tns]
+    }
+  }
+  replace_cell $cell_object $best
+  if {$best ne $cell} {
+    incr xfix::resized
+    return 1
+  }
+  return 0
+}
+
+# Limit violations on an instance's output nets
+proc xfix::driver_violations { instance } {
+  set count 0
+  foreach pin [get_pins -quiet -of_objects [get_cells [escape $instance]] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq {}} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -net $net
+    set text [sta::redirect_string_end]
+    incr count [regexp -all {VIOLATED} $text]
+  }
+  return $count
+}
+
+# Put a buffer beside a driver: the buffer's output takes the driver's net, the driver a new net to the buffer
+proc xfix::buffer { pin_name requests } {
+  variable buffer_cell
+  set block [ord::get_db_block]
+  set instance [file dirname $pin_name]
+  set inst [db_inst $instance]
+  set term [$inst findITerm [file tail $pin_name]]
+  set net [$term getNet]
+  set net_name [get_full_name [get_nets -of_objects [pin $pin_name]]]
+  incr xfix::buffered
+  set number $xfix::buffered
+  while {[$block findInst "xfix_buffer_$number"] ne "NULL" || [$block findNet "xfix_net_$number"] ne "NULL"} {
+    incr number 1000
+  }
+  set name "xfix_buffer_$number"
+  set new_net "xfix_net_$number"
+  # Beside the driver: a macro's pin box, a cell's origin
+  if {[[$inst getMaster] isBlock]} {
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$box yMin] - 2000}]
+    if {[$inst getOrient] in {MX R180}} {
+      set y [expr {[$box yMax] + 2000}]
+    }
+  } else {
+    lassign [$inst getLocation] x y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set short [odb::dbNet_create $block $new_net]
+  $short setSigType SIGNAL
+  $term disconnect
+  $term connect $short
+  [$buffer findITerm A] connect $short
+  [$buffer findITerm X] connect $net
+  puts $requests [join [list $net_name $pin_name $name/X $buffer_cell] " "]
+}
+
+proc xfix::run { spef reader } {
+  variable passes
+  variable buffer_stage
+  variable buffer_cap
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  state before
+  set current $spef
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set buffers {}
+    set changed 0
+    # Electrical first: drivers of nets over a limit
+    foreach pin_name [electrical_drivers] {
+      if {![changeable $pin_name]} {
+        continue
+      }
+      set instance [file dirname $pin_name]
+      if {[[db_inst $instance] getMaster] ne "NULL" && [[[db_inst $instance] getMaster] isBlock]} {
+        lappend buffers $pin_name
+      } elseif {![try_sizes $instance 1] && [driver_violations $instance] > 0} {
+        lappend buffers $pin_name
+      } else {
+        incr changed
+      }
+    }
+    state "pass $pass, limits"
+    # Then the slow stages of the paths under the target
+    foreach stage [path_stages] {
+      lassign $stage pin_name cell delay cap
+      if {![changeable $pin_name] || $pin_name in $buffers} {
+        continue
+      }
+      set instance [file dirname $pin_name]
+      if {[[[db_inst $instance] getMaster] isBlock]} {
+        if {$delay >= $buffer_stage && $cap >= $buffer_cap} {
+          lappend buffers $pin_name
+        }
+        continue
+      }
+      if {[try_sizes $instance 0]} {
+        incr changed
+        continue
+      }
+      if {$delay >= $buffer_stage && $cap >= $buffer_cap && ![string match sg13g2_buf_* $cell]} {
+        lappend buffers $pin_name
+      }
+    }
+    state "pass $pass, sizes"
+    set buffers [lsort -unique $buffers]
+    if {$buffers ne {}} {
+      set requests_file [file rootname $spef].xfix$pass.txt
+      set requests [open $requests_file w]
+      foreach pin_name $buffers {
+        buffer $pin_name $requests
+      }
+      close $requests
+      set next [file rootname $spef].xfix$pass.spef
+      exec python3 $xfix::here/spef_driver.py $current $next $requests_file >@ stdout
+      {*}$reader $next
+      set current $next
+      state "pass $pass, [llength $buffers] buffers"
+    }
+    if {$changed == 0 && $buffers eq {}} {
+      break
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  return $current
+}
