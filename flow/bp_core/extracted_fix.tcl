@@ -34,8 +34,23 @@ proc xfix::escape { name } {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-proc xfix::pin { name } {
+# A pin by its full name; a macro's bus pin (A_DOUT[63]) is not found by an escaped pattern, so the instance's pins
+# are searched too
+proc xfix::find_pin { name } {
   set pin [get_pins -quiet [escape $name]]
+  if {[llength $pin] == 1} {
+    return $pin
+  }
+  foreach other [get_pins -quiet -of_objects [get_cells -quiet [escape [file dirname $name]]]] {
+    if {[get_full_name $other] eq $name} {
+      return $other
+    }
+  }
+  return {}
+}
+
+proc xfix::pin { name } {
+  set pin [find_pin $name]
   if {[llength $pin] != 1} {
     error "xfix: pin $name found [llength $pin] times"
   }
@@ -166,8 +181,9 @@ proc xfix::electrical_drivers { } {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
-    set pin [get_pins -quiet [escape $name]]
+    set pin [find_pin $name]
     if {[llength $pin] != 1} {
+      puts "xfix: pin $name over a limit not found"
       continue
     }
     if {[get_property $pin direction] eq "output"} {
