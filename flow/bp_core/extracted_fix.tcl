@@ -266,13 +266,16 @@ proc xfix::buffer { pin_name requests } {
   }
   set name "xfix_buffer_$number"
   set new_net "xfix_net_$number"
-  # Beside the driver: a macro's pin box, a cell's origin
+  # Beside the driver: a cell's origin, or 6 um out from a macro's pin, as the SRAM clock buffers stand. One put
+  # 2 um out came to rest against the SRAM's corner, and in that build the ECO's detailed route kept 56 violations
+  # over five passes (where they lay was not read; the build was stopped)
   if {[[$inst getMaster] isBlock]} {
+    set um [[ord::get_db_block] getDbUnitsPerMicron]
     set box [$term getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {[$box yMin] - 2000}]
+    set y [expr {[$box yMin] - 6 * $um}]
     if {[$inst getOrient] in {MX R180}} {
-      set y [expr {[$box yMax] + 2000}]
+      set y [expr {[$box yMax] + 6 * $um}]
     }
   } else {
     lassign [$inst getLocation] x y
