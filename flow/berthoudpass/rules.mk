@@ -179,7 +179,8 @@ $(BERTHOUDPASS)/final.odb: $(BERTHOUDPASS)/route.odb
 $(BERTHOUDPASS)/final.v $(BERTHOUDPASS)/final.def: $(BERTHOUDPASS)/final.odb
 
 # Chip GDS: the routed top with the cell libraries and bp_core's own layout,
-# the kit's seal ring, Activ and GatPoly fill of its own, and the kit's metal fill
+# the kit's seal ring, Activ, GatPoly, Metal1 and Metal2 fill of its own, and
+# the kit's metal fill in the space that is left
 BERTHOUDPASS_GDS := $(BERTHOUDPASS)/gds
 BERTHOUDPASS_KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 BERTHOUDPASS_KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
@@ -188,7 +189,7 @@ BERTHOUDPASS_LIBRARIES := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/gds/,sg1
 BP_CORE_GDS = $(wildcard $(BP_CORE_DIR)/final.gds)
 
 $(BERTHOUDPASS)/final.gds: $(BERTHOUDPASS)/final.odb $(BERTHOUDPASS_FLOW)/chip_gds.py $(BERTHOUDPASS_FLOW)/chip_fill.py \
-		$(BERTHOUDPASS_FLOW)/fill_areas.tcl $(BP_CORE_GDS)
+		$(BERTHOUDPASS_FLOW)/chip_metal_fill.py $(BERTHOUDPASS_FLOW)/fill_areas.tcl $(BP_CORE_GDS)
 	@mkdir -p $(BERTHOUDPASS_GDS)
 	$(BERTHOUDPASS_ORFS) do-klayout_tech do-klayout > $(BERTHOUDPASS)/logs/berthoudpass-klayout-tech.log
 	@# The kit's script draws its width along y
@@ -206,8 +207,12 @@ $(BERTHOUDPASS)/final.gds: $(BERTHOUDPASS)/final.odb $(BERTHOUDPASS_FLOW)/chip_g
 		-rd in_gds=$(BERTHOUDPASS_GDS)/merged.gds -rd areas=$(BERTHOUDPASS_GDS)/fill_areas.txt -rd design=berthoudpass \
 		-rd out=$(BERTHOUDPASS_GDS)/activ_filled.gds)
 	@grep "^chip_fill" $(BERTHOUDPASS)/logs/berthoudpass-fill-activ.log
+	$(call timed,berthoudpass-fill-lower-metal,$(BERTHOUDPASS),klayout -zz -r $(BERTHOUDPASS_FLOW)/chip_metal_fill.py \
+		-rd in_gds=$(BERTHOUDPASS_GDS)/activ_filled.gds -rd areas=$(BERTHOUDPASS_GDS)/fill_areas.txt -rd design=berthoudpass \
+		-rd out=$(BERTHOUDPASS_GDS)/metal_filled.gds)
+	@grep "^chip_metal_fill" $(BERTHOUDPASS)/logs/berthoudpass-fill-lower-metal.log
 	$(call timed,berthoudpass-fill-metal,$(BERTHOUDPASS),$(BERTHOUDPASS_KIT_KLAYOUT) -r $(BERTHOUDPASS_KIT_SCRIPTS)/filler.py \
-		-rd no_activ -rd output_file=$(abspath $@) $(BERTHOUDPASS_GDS)/activ_filled.gds)
+		-rd no_activ -rd output_file=$(abspath $@) $(BERTHOUDPASS_GDS)/metal_filled.gds)
 	@test -s $@ || { echo "$@: not written"; exit 1; }
 
 # The GDS and every view that the top's sign-off reads
