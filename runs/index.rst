@@ -433,6 +433,28 @@ the DRC count of the detailed router.
      - 0 router; DRC deck: 13 density markers, other decks in the record
      - 14,254
      - 301,036
+   * - r32
+     - 5f388c3
+     - ``bp_core``
+     - a fourth route ECO round on r31's third, repaired on the extracted wires; final, views, full sign-off with DRC
+     - \+0.028 (sign-off, slow)
+     - 0.000
+     - \+0.116 (sign-off, fast)
+     - not reported
+     - 0 router, 0 sign-off shorts; DRC passes
+     - 61,789
+     - 955,724
+   * - r32
+     - 236aca6
+     - ``berthoudpass``
+     - route and GDS (denser chip fill) on r32's views, sign-off without DRC
+     - \+0.485 (sign-off, slow)
+     - 0.000
+     - \+0.119 (sign-off, fast)
+     - not reported
+     - 0 router; DRC not run
+     - 14,311
+     - 301,611
 
 Records
 -------
@@ -467,6 +489,7 @@ Records
 - `r29 bp_core with the foot of the column halved at global placement <r29_bp_core_column_foot.rst>`_
 - `r30 bp_core routed clean, two route ECO rounds, and the top on its views <r30_bp_core_routed_clean.rst>`_
 - `r31 bp_core's third route ECO round, 16 mA output pads, and metal fill over bp_core <r31_bp_core_third_eco_16mA.rst>`_
+- `r32 bp_core's fourth route ECO round, repaired on the extracted wires <r32_bp_core_extracted_repair.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.
