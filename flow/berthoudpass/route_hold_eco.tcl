@@ -1,7 +1,8 @@
 # Top hold ECO on the detailed route, second session: delay cells
 #
 # Puts the delay cells that route_hold_find.tcl listed in front of their
-# endpoints. Only the new cells move; the nets they touch lose their wires and
+# endpoints, and makes the buffers on bp_core's reset input strong. Only the
+# new and resized cells move; the nets they touch lose their wires and
 # are routed again, the rest keep theirs: a global route of the whole design
 # gives the guides, then detailed routing. With nothing listed the database is
 # written as read.
@@ -75,11 +76,49 @@ foreach entry $entries {
 }
 puts "route hold eco: $added delay cells added"
 
-if {$added > 0} {
-  # Only the new cells move
+# The buffers that drive bp_core's reset input, made strong
+# Flat timing of run r32 read -0.121 ns at slow on eight recovery checks of the reset into bp_core: the top drove
+# u_core/rst_n from an sg13g2_buf_2 (fanout1980) over 169 fF, at a slew of 0.541 ns, and bp_core's own input
+# buffer, timed in bp_core's views with a stronger driver, then took 0.926 ns. The top's own timing, through those
+# views, read +0.485 ns on the same path. Each buffer in the chain back from the pin, up to three, becomes an
+# sg13g2_buf_8; those resized move and their nets are routed again with the delay cells' ones.
+set strong_cell [expr {[info exists ::env(ROUTE_RESET_CELL)] ? $::env(ROUTE_RESET_CELL) : "sg13g2_buf_8"}]
+set strong_master [$db findMaster $strong_cell]
+if {$strong_master eq "NULL"} {
+  error "route hold eco: no cell $strong_cell"
+}
+set core [$block findInst u_core]
+if {$core eq "NULL" || [$core findITerm rst_n] eq "NULL" || [[$core findITerm rst_n] getNet] eq "NULL"} {
+  error "route hold eco: no net on u_core/rst_n"
+}
+set resized {}
+set net [[$core findITerm rst_n] getNet]
+for {set level 0} {$level < 3} {incr level} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    break
+  }
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    break
+  }
+  set input [[$inst findITerm A] getNet]
+  if {[[$inst getMaster] getName] ne $strong_cell} {
+    puts "route hold eco: [$inst getName] [[$inst getMaster] getName] made $strong_cell"
+    $inst swapMaster $strong_master
+    lappend resized $inst
+    lappend touched $net $input
+  }
+  set net $input
+}
+puts "route hold eco: [llength $resized] buffers on bp_core's reset input made $strong_cell"
+
+if {$added > 0 || [llength $resized] > 0} {
+  # Only the new and resized cells move
   set locked {}
   foreach inst [$block getInsts] {
-    if {[string match route_hold_eco_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    if {[string match route_hold_eco_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"
+        || [lsearch -exact $resized $inst] >= 0} {
       continue
     }
     $inst setPlacementStatus LOCKED
