@@ -455,6 +455,17 @@ the DRC count of the detailed router.
      - 0 router; DRC not run
      - 14,311
      - 301,611
+   * - r33
+     - 3b27810
+     - ``berthoudpass``
+     - route ECO with strong buffers on ``bp_core``'s reset input, GDS on r32's views, sign-off without DRC
+     - \+0.608 (sign-off, slow)
+     - 0.000
+     - \+0.117 (sign-off, fast)
+     - not reported
+     - 0 router; DRC not run
+     - 14,313
+     - 301,651
 
 Records
 -------
@@ -490,6 +501,7 @@ Records
 - `r30 bp_core routed clean, two route ECO rounds, and the top on its views <r30_bp_core_routed_clean.rst>`_
 - `r31 bp_core's third route ECO round, 16 mA output pads, and metal fill over bp_core <r31_bp_core_third_eco_16mA.rst>`_
 - `r32 bp_core's fourth route ECO round, repaired on the extracted wires <r32_bp_core_extracted_repair.rst>`_
+- `r33 the top with strong buffers on bp_core's reset input <r33_top_reset_drive.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.

@@ -2,19 +2,19 @@ name,figure,value
 berthoudpass,bench_idle_cycles,0
 berthoudpass,bench_release_latency,9
 berthoudpass,bench_tuple_cycles,1280
-berthoudpass,cell_area_um2,301611
+berthoudpass,cell_area_um2,301651
 berthoudpass,core_area_um2,7.24428e+06
 berthoudpass,die_area_um2,1.15756e+07
 berthoudpass,excepted_endpoints,1666
 berthoudpass,exceptions,20
-berthoudpass,hold_slack_ns,0.119054
+berthoudpass,hold_slack_ns,0.117157
 berthoudpass,max_delays_ns,80
 berthoudpass,period_ns,10
-berthoudpass,power_mw,81.5934
-berthoudpass,setup_slack_ns,0.484671
+berthoudpass,power_mw,144.747
+berthoudpass,setup_slack_ns,0.608017
 berthoudpass,synth_cells,9700
 berthoudpass,timed_endpoints,12144
-berthoudpass,wire_length_um,1.02876e+06
+berthoudpass,wire_length_um,1.02895e+06
 bp_core,cell_area_um2,955724
 bp_core,core_area_um2,4.4669e+06
 bp_core,die_area_um2,4.47048e+06

@@ -16,10 +16,10 @@ routed to a filled GDS with pad ring and seal ring on those views and signed
 off. The chip is **not signed off**. `bp_core`'s full sign-off (run r32, DRC
 included) passes every check but one: one SRAM output drives 73.98 fF against
 its pin's 64 fF. Its setup is met (+0.028 ns at slow) for the first time. The
-top passes every check of its own but the `tool:` row of routing; its level
-check waits on `bp_core`'s pass, and its DRC has not run whole. Flat timing
-across the levels misses by 0.121 ns on the reset into `bp_core`, and the
-`core_clk` tree misses its insertion and skew (see the open items).
+top (run r33) passes every check of its own but the `tool:` row of routing;
+its level check waits on `bp_core`'s pass, and its DRC has not run whole.
+Flat timing across the levels passes; the `core_clk` tree misses its
+insertion and skew (see the open items).
 
 The RTL is frozen at commit f79eb58. After it, one change was made, with its
 reason: every output pad became `sg13g2_IOPadOut16mA` (commit cc9d458, review
@@ -27,31 +27,31 @@ row S3, from the output-drive report of run r30).
 
 ## Targets and results
 
-Figures for both levels come from run r32 (`bp_core` after its fourth route
-ECO round on commit 5f388c3's flow, rounds 1 to 3 being run r31's, with its
-full sign-off, DRC included; the top on that round's views with the chip fill
-of commit 236aca6, signed off without DRC), and the project's reports (`make
-flat-timing clock-report lane-output-report output-drive-report ir-report
-wire-layers`) ran on run r32's sign-off data. The output bank figures come from `make sso`
+Figures come from run r32 for `bp_core` (its fourth route ECO round on
+commit 5f388c3's flow, rounds 1 to 3 being run r31's, with its full sign-off,
+DRC included) and run r33 for the top (on run r32's views, flow of commit
+3b27810 with the chip fill of commit 236aca6, signed off without DRC), and
+the project's reports (`make flat-timing clock-report lane-output-report
+output-drive-report ir-report wire-layers`) ran on their sign-off data. The output bank figures come from `make sso`
 (commit e138620), and bench figures from the sign-off runs' benches with
 `LANE_FIFO_DEPTH` = 4.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 100 MHz at 1.08 V, 125 C | met at each level in sign-off: top +0.485 ns, `bp_core` +0.028 ns at slow (run r31 -0.502 ns); flat -0.121 ns at slow on 8 recovery checks of the reset into `bp_core` (`make flat-timing`) | r32 |
-| Hold | slow and fast corners | met at both levels in sign-off: top +0.119 ns at fast, `bp_core` +0.116 ns at fast; flat +0.107 ns at fast in both modes | r32 |
-| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 4.045 ns and 1.150 ns at slow, 0.648 ns spread at fast (insertion 1.972 ns at fast met) | `make clock-report`, r32 |
-| Port register skew (sign-off `clocks`) | at most 0.5 ns | met at both levels in sign-off | r32 |
-| Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | met: 1.132 ns widest (lane 2), insertion 1.652 to 1.934 ns at slow | `make lane-output-report`, r32 |
-| Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | met at both corners with the 16 mA pads: every pin settles at least 4.069 ns before and holds 3.848 ns after `out_clk` at slow, transitions up to 2.81 ns. With the whole south bank switching through 2 nH bond wires the outputs move by at most 0.13 ns (estimate) | `make lane-output-report`, r32; `make sso` |
+| Core clock, setup | 100 MHz at 1.08 V, 125 C | met at each level in sign-off: top +0.608 ns (r33), `bp_core` +0.028 ns at slow (r32; run r31 -0.502 ns); flat +0.028 ns, inside `bp_core` (`make flat-timing`, r33) | r32, r33 |
+| Hold | slow and fast corners | met at both levels in sign-off: top +0.117 ns at fast, `bp_core` +0.116 ns at fast; flat +0.108 ns at fast in both modes | r32, r33 |
+| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 4.083 ns and 1.179 ns at slow, 0.647 ns spread at fast (insertion 1.974 ns at fast met) | `make clock-report`, r33 |
+| Port register skew (sign-off `clocks`) | at most 0.5 ns | met at both levels in sign-off | r32, r33 |
+| Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | met: 1.131 ns widest (lane 2), insertion 1.656 to 1.932 ns at slow | `make lane-output-report`, r33 |
+| Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | met at both corners with the 16 mA pads: every pin settles at least 4.108 ns before and holds 3.851 ns after `out_clk` at slow, transitions up to 2.81 ns. With the whole south bank switching through 2 nH bond wires the outputs move by at most 0.13 ns (estimate) | `make lane-output-report`, r33; `make sso` |
 | Release latency | at most 10 cycles | 9 | chip bench `latency` |
 | Tuple spacing `tuple_cycles` | at most 1,280 | 1,280 | chip bench `workload` |
 | Idle cycles `idle_cycles` | 0 | 0 | chip bench `workload` |
-| Starting utilization | 53% | 51.8% (the core is heightened to keep 100 um between `bp_core` and the keep-out) | `make ir-report` floorplan check, r32 |
-| Core aspect | 1.0 to 1.2 | 1.028 | `make ir-report` floorplan check, r32 |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5 at either level (`make wire-layers`) | r32 |
-| Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | met: VDD 0.870% (0.099% + 0.772%), VSS 0.787% (0.116% + 0.671%) in run r31. Run r32's `make ir-report` read 0.309% and 0.314%, but its top figures come from a sign-off whose power check counted no current for `bp_core` (record r32) | `make ir-report`, r31 |
-| Size | about 31,000 placed cells | 61,789 placed in `bp_core`, 14,311 at the top; planned size corrected | r32 |
+| Starting utilization | 53% | 51.8% (the core is heightened to keep 100 um between `bp_core` and the keep-out) | `make ir-report` floorplan check, r33 |
+| Core aspect | 1.0 to 1.2 | 1.028 | `make ir-report` floorplan check, r33 |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5 at either level (`make wire-layers`) | r33 |
+| Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | met: VDD 0.871% (0.099% + 0.772%), VSS 0.787% (0.116% + 0.671%) | `make ir-report`, r33 |
+| Size | about 31,000 placed cells | 61,789 placed in `bp_core`, 14,313 at the top; planned size corrected | r32, r33 |
 | Mutants | top 26 of 30 and 14 of 20; `bp_core` 85% | top 90% and 80% of control, met; `bp_core` 86.7% and 95% of control with its own bench (`bp_core_tb`), which is its main bench and what a release counts, met | r31; `bp_core` passes again in r32 |
 | Coverage | 90% of lines and branches | `bp_core` 96.1% and 94.7% with `bp_core_tb`; top 98.5% and 98.1% | r31; both pass again in r32 |
 
@@ -71,16 +71,16 @@ output drive (review row S3: 16 mA pads, the lowest drive that meets the
 window with a full swing), and the project's reports of flat timing,
 `core_clk` tree, IR drop, routed signal layers and antennas across the
 partition's edge, each seen to refuse a faulty input (flat timing and the
-`core_clk` report fail on run r32, and the antenna report on run r31; see
+`core_clk` report fails on run r33, and the antenna report on run r31; see
 below). In sign-off, `bp_core` (run r32, every check with DRC) passes
 everything but one electrical item: setup (+0.028 ns at slow) and hold,
 DRC, LVS, routing (0 shorts, 0 rule violations, 0 opens), antennas, clocks,
 IR drop, power, equivalence, RTL, structure, crossings, exceptions,
 constraints, bench, coverage, mutants and gate-level simulation. The top (run
-r32, every check but DRC) passes everything of its own but the `tool:` row
-of routing, and its LVS (22 of 23 items, the 23rd the pending row's own, now
-removed). The chip draws 144.75 mW at slow, 63.16 mW of it in `bp_core`
-(run r32, sign-off's power check after `bp_core`'s run).
+r33, every check but DRC) passes everything of its own but the `tool:` row
+of routing, and its LVS. Flat timing across both levels passes in both
+modes at both corners (run r33). The chip draws 144.75 mW at slow, 63.16 mW
+of it in `bp_core` (run r33's sign-off).
 
 Open:
 
@@ -93,26 +93,21 @@ Open:
   that mended, two rebuilds of the round buffered it and their detailed
   route kept 56 violations after four and five passes, and were stopped. A
   build from a clean checkout runs the mended round.
-- Flat timing (`make flat-timing`, run r32): func setup -0.121 ns at slow on
-  8 recovery checks of the reset from the top's synchronizer into `bp_core`.
-  The reset reaches `bp_core`'s `rst_n` about 0.7 ns later than its input
-  budget, and `bp_core`'s input buffer on it (`sg13g2_buf_2`) drives 390 fF in
-  0.926 ns; each level passes the path alone. Run r31's -0.502 ns inside
-  `bp_core` hid it.
-- `core_clk` from the pad: 4.045 ns and 1.150 ns at slow against 3.5 and 0.6
-  ns, 0.648 ns spread at fast (run r32, `make clock-report`, as in run r31).
+- `core_clk` from the pad: 4.083 ns and 1.179 ns at slow against 3.5 and 0.6
+  ns, 0.647 ns spread at fast (run r33, `make clock-report`).
   `bp_core`'s own tree spreads its registers from 1.895 to about 2.9 ns at
   slow (run r31's sign-off data), the bank registers at the far ends of the
   channels being latest, so the tree inside `bp_core` has to change to meet
   the spread.
-- The chip's DRC has not run whole, and not on run r32's chip. Its extra
+- The chip's DRC has not run whole, and not on the chips of runs r32 and
+  r33. Its extra
   rules need about 30 GB and were killed for memory (run r30) or stopped
   (runs r31 and r32). On run r31's chip the density deck found 13 markers
   (global Activ, Metal1 and Metal2 under 35%, ten 800 um windows under 25%),
   the front end and wells none, and the back end only the SRAMs' Metal1 pins
   off the 5 nm grid (the kit's layout) and the bond pads' recommended exit
   length, which sign-off does not count. The chip fill is denser since
-  (commit 236aca6, in run r32's chip): the kit's density deck run by itself
+  (commit 236aca6, in the chips of runs r32 and r33): the kit's density deck run by itself
   on a GDS built with it finds no marker (Activ 36.5%, Metal1 42.1%, Metal2
   40.8%), but sign-off has not read it, nor have the whole front-end,
   back-end and extra decks. `bp_core`'s own DRC passes (run r32).
@@ -127,7 +122,7 @@ Open:
   wrongly, reading the report's `bp_core` frame as the chip's.
 - The top's routing check counts the 97 ports, whose pins are their bond pads
   on TopMetal2, as nets above Metal5 (a `tool:` row in `signoff/pending`,
-  tried again with signoff 1.6d on run r32); the project's own check of the
+  tried again with signoff 1.6d on run r33); the project's own check of the
   routed wires (`make wire-layers`) stands in.
 - The output-window report judges 50% crossings only: timed with 4 mA pads
   it passes with transitions of 10.6 ns, longer than the period. The swing is
@@ -137,9 +132,8 @@ Open:
   checked with it.
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff.csv`
-holds the figures that run r32's sign-off of both levels recorded; its top
-power (81.59 mW) was written while `bp_core`'s run was still going, so it
-leaves out `bp_core` (record r32).
+holds the figures that the sign-off of `bp_core` (run r32) and the top (run
+r33) recorded.
 
 ## Required tools
 
