@@ -90,9 +90,11 @@ Open:
   outputs over). This alone keeps `bp_core`'s sign-off OPEN, and with it the
   top's level check. The route ECO's repair on the extracted wires skipped
   the pin in run r32 (a macro's bus pin was not found by its pattern); with
-  that mended, two rebuilds of the round buffered it and their detailed
-  route kept 56 violations after four and five passes, and were stopped. A
-  build from a clean checkout runs the mended round.
+  that mended, rebuilds of the round buffered it and their detailed route
+  kept 56 violations after four and five passes, and were stopped: not at the
+  SRAM, but crossbar nets that the round changed, routed on guides along the
+  Metal4 supply straps and shorted to them (record r32). A build from a clean
+  checkout runs the mended round.
 - `core_clk` from the pad: 4.083 ns and 1.179 ns at slow against 3.5 and 0.6
   ns, 0.647 ns spread at fast (run r33, `make clock-report`).
   `bp_core`'s own tree spreads its registers from 1.895 to about 2.9 ns at
