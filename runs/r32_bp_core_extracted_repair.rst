@@ -117,9 +117,9 @@ report, found none of them at the SRAM: all 56 (32 shorts, 24 spacing; 36 on
 Metal2, 18 on Metal4) lie in the logic column between x 872 and 1000 um and y
 425 and 1221 um, among nets that the round changed; 29 touch the supplies,
 16 of them the crossbar net ``u_xbar/g_row[2].u_row/_050_`` shorted to VDD
-along a Metal4 strap every 7.56 um. The two extra nets change the global route
-that gives every changed net its guides, and these guides run along the
-straps. The round's later passes (10 to 15), which cleared the first build's
+along a Metal4 strap every 7.56 um. A likely cause, not checked: the two
+extra nets change the global route that gives every changed net its guides,
+and some guides then run along the straps. The round's later passes (10 to 15), which cleared the first build's
 two, did not run on these builds. So run r32 stands on the first build,
 whose flow is that of commit 5f388c3, and a build from a clean checkout now
 runs round 4 with the mended lookup and buffers that SRAM output.

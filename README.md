@@ -92,8 +92,8 @@ Open:
   the pin in run r32 (a macro's bus pin was not found by its pattern); with
   that mended, rebuilds of the round buffered it and their detailed route
   kept 56 violations after four and five passes, and were stopped: not at the
-  SRAM, but crossbar nets that the round changed, routed on guides along the
-  Metal4 supply straps and shorted to them (record r32). A build from a clean
+  SRAM, but crossbar nets that the round changed, shorted to the Metal4
+  supply straps (record r32). A build from a clean
   checkout runs the mended round.
 - `core_clk` from the pad: 4.083 ns and 1.179 ns at slow against 3.5 and 0.6
   ns, 0.647 ns spread at fast (run r33, `make clock-report`).
