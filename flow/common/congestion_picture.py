@@ -67,5 +67,6 @@ view.max_hier()
 view.zoom_fit()
 view.save_image(picture, 700, 700)
 if not os.path.exists(picture):
-    raise SystemExit(f"no picture written to {picture}")
+    # klayout ends with status 0 on SystemExit with a message, so raise an error, which ends it with status 1
+    raise RuntimeError(f"no picture written to {picture}")
 print(f"Wrote {picture}", flush=True)
