@@ -15,6 +15,14 @@
 # Candidates are the drivers on paths under the slack target, the drivers of nets over their slew limit, and the
 # pins over their capacitance limit, at the corner that binds.
 #
+# Two settings narrow the step, so that a round repeats a build or touches only what it must:
+# - ROUTE_ECO_FIX_MACROS = 0 looks pins over a limit up by an escaped pattern alone, which does not find a macro's
+#   bus pin (A_DOUT[63]), as the step did when round 4 of run r32 was built; round 4 keeps that, so that it builds
+#   the database that run r32 signed off;
+# - ROUTE_ECO_FIX_SCOPE = macro_limits buffers the macro outputs over a limit and changes nothing else: no sizing,
+#   no slow stages. Round 5 runs so, since round 4 with the macro's pin buffered as well changed enough of the
+#   crossbar column that its detailed route kept 56 violations.
+#
 # xfix::run SPEF READER: SPEF is the nominal extraction that the session has read, READER a command prefix that
 # reads a SPEF file into the session's corners. Returns the SPEF file that holds the rewritten nets.
 
@@ -28,6 +36,11 @@ namespace eval xfix {
   variable resized 0
   variable buffered 0
   variable here [file dirname [file normalize [info script]]]
+  variable macros [expr {[info exists ::env(ROUTE_ECO_FIX_MACROS)] ? $::env(ROUTE_ECO_FIX_MACROS) : 1}]
+  variable scope [expr {[info exists ::env(ROUTE_ECO_FIX_SCOPE)] ? $::env(ROUTE_ECO_FIX_SCOPE) : "all"}]
+  if {$scope ni {all macro_limits}} {
+    error "xfix: ROUTE_ECO_FIX_SCOPE is $scope, not all or macro_limits"
+  }
 }
 
 proc xfix::escape { name } {
@@ -181,7 +194,11 @@ proc xfix::electrical_drivers { } {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
-    set pin [find_pin $name]
+    if {$xfix::macros} {
+      set pin [find_pin $name]
+    } else {
+      set pin [get_pins -quiet [escape $name]]
+    }
     if {[llength $pin] != 1} {
       puts "xfix: pin $name over a limit not found"
       continue
@@ -310,6 +327,8 @@ proc xfix::run { spef reader } {
       set instance [file dirname $pin_name]
       if {[[db_inst $instance] getMaster] ne "NULL" && [[[db_inst $instance] getMaster] isBlock]} {
         lappend buffers $pin_name
+      } elseif {$xfix::scope eq "macro_limits"} {
+        continue
       } elseif {![try_sizes $instance 1] && [driver_violations $instance] > 0} {
         lappend buffers $pin_name
       } else {
@@ -318,7 +337,7 @@ proc xfix::run { spef reader } {
     }
     state "pass $pass, limits"
     # Then the slow stages of the paths under the target
-    foreach stage [path_stages] {
+    foreach stage [expr {$xfix::scope eq "all" ? [path_stages] : {}}] {
       lassign $stage pin_name cell delay cap
       if {![changeable $pin_name] || $pin_name in $buffers} {
         continue

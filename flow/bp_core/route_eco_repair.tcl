@@ -55,6 +55,42 @@ if {[info exists ::env(ROUTE_ECO_EXTRACTED_FIX)] && $::env(ROUTE_ECO_EXTRACTED_F
   report_eco_slack "extracted repair"
 }
 
+# An antenna diode beside each gate of the nets that ROUTE_ECO_DIODE_NETS names (names without escapes)
+# The kit's antenna deck made stricter (make antenna-strict: a diode counts only at the layers that join it) marks
+# two nets in run r31, each with Metal4 on the gate's side joined to its driver only through a short Metal5 hop and
+# no diode: strict ratios 202.13 and 200.13 against 200. Sign-off's own check reads under 200 (199.68 and 199.57),
+# since its ratio leaves out the pin's own Metal1, so the router's antenna repair does not act on them.
+if {[info exists ::env(ROUTE_ECO_DIODE_NETS)] && [string trim $::env(ROUTE_ECO_DIODE_NETS)] ne ""} {
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  foreach name [split [string trim $::env(ROUTE_ECO_DIODE_NETS)]] {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net eq "NULL"} {
+      error "route eco: no net $name for an antenna diode"
+    }
+    set gates 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal] || [[[$term getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [[$term getInst] getLocation] x y
+      while {[$block findInst "antenna_diode_[incr diodes]"] ne "NULL"} {}
+      set diode [odb::dbInst_create $block $diode_master "antenna_diode_$diodes"]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr gates
+      puts "route eco: antenna diode antenna_diode_$diodes on $name beside [[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    if {$gates == 0} {
+      error "route eco: net $name drives no gate"
+    }
+  }
+}
+
 # Take the signal wires and guides off, and read the extracted parasitics back
 set taken 0
 foreach net [$block getNets] {

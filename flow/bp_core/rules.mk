@@ -122,7 +122,7 @@ bp_core-clean:
 	rm -rf $(BP_CORE)/orfs $(BP_CORE)/stamps $(BP_CORE)/*.odb $(BP_CORE)/synth.v
 
 # Clock tree, with setup and hold repair against the propagated clock
-.PHONY: bp_core-cts bp_core-grt bp_core-route-start bp_core-route bp_core-route-eco bp_core-route-eco2 bp_core-route-eco3 bp_core-route-eco4 bp_core-final bp_core-views
+.PHONY: bp_core-cts bp_core-grt bp_core-route-start bp_core-route bp_core-route-eco bp_core-route-eco2 bp_core-route-eco3 bp_core-route-eco4 bp_core-route-eco5 bp_core-final bp_core-views
 bp_core-cts: $(BP_CORE)/cts.odb
 bp_core-grt: $(BP_CORE)/grt.odb
 bp_core-route-start: $(BP_CORE)/route_start.odb
@@ -131,6 +131,7 @@ bp_core-route-eco: $(BP_CORE)/route_eco.odb
 bp_core-route-eco2: $(BP_CORE)/route_eco2.odb
 bp_core-route-eco3: $(BP_CORE)/route_eco3.odb
 bp_core-route-eco4: $(BP_CORE)/route_eco4.odb
+bp_core-route-eco5: $(BP_CORE)/route_eco5.odb
 bp_core-final: $(BP_CORE)/final.odb $(BP_CORE)/final.gds
 bp_core-views: $(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(BP_CORE)/final/bp_core_fast.lib \
 	$(BP_CORE)/final/bp_core_typ.lib
@@ -265,14 +266,25 @@ $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco3.odb,$(BP_CORE)/route_eco2.o
 # A fourth round repairs on the extracted wires alone (extracted_fix.tcl), then hold, and takes the wires off the
 # nets that round 3's last detailed route left in violation too; its setup repair on placement estimates is left
 # out, since in run r31 the third round's own buffers made the worst path. Round 3 must have kept its report.
+# Its extracted repair looks up no macro pin (ROUTE_ECO_FIX_MACROS = 0), as when run r32 built it.
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco4.odb,$(BP_CORE)/route_eco3.odb,4,ROUTE_ECO_EXTRACTED_FIX=1 \
-	ROUTE_ECO_SETUP_REPAIR=0 ROUTE_ECO_RIP_REPORT=$(abspath $(BP_CORE))/route_eco3_drc.rpt))
+	ROUTE_ECO_SETUP_REPAIR=0 ROUTE_ECO_FIX_MACROS=0 ROUTE_ECO_RIP_REPORT=$(abspath $(BP_CORE))/route_eco3_drc.rpt))
+# A fifth round buffers only the SRAM outputs over their capacitance limit, on the extracted wires, and repairs
+# nothing else: in run r32 one pin (u_xbar/g_bank[0].u_sram/u_macro/A_DOUT[63], 73.98 fF against 64) stayed over,
+# and builds of round 4 that buffered it as well changed enough of the crossbar column that their detailed route
+# kept 56 violations. Round 4 routed clean and keeps no report, so there is nothing to rip. The round also puts an
+# antenna diode beside each gate of the two nets that the stricter antenna deck marks (make antenna-strict, run
+# r31; route_eco_repair.tcl explains).
+BP_CORE_DIODE_NETS := g_lane[1].u_write_port/queue_data[2][41] u_xbar/g_row[1].u_row/_405_
+$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco5.odb,$(BP_CORE)/route_eco4.odb,5,ROUTE_ECO_EXTRACTED_FIX=1 \
+	ROUTE_ECO_FIX_SCOPE=macro_limits ROUTE_ECO_REPAIR=0 ROUTE_ECO_DIODE_NETS="$(BP_CORE_DIODE_NETS)"))
 
 # Extraction, final reports and the GDS with the SRAMs merged
-# BP_CORE_ROUTE_ECO is the number of ECO rounds on the routed database, 0 to 4; run r31 signed off after three
-# (run r30 after two; runs r22 and r24, from another global route, after three and four)
-BP_CORE_ROUTE_ECO ?= 3
-BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3 route_eco4).odb
+# BP_CORE_ROUTE_ECO is the number of ECO rounds on the routed database, 0 to 5; run r32 was built after four, run
+# r34 after five (run r31 after three, run r30 after two; runs r22 and r24, from another global route, after three
+# and four)
+BP_CORE_ROUTE_ECO ?= 5
+BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3 route_eco4 route_eco5).odb
 ifeq ($(BP_CORE_ROUTE_ECO),0)
 BP_CORE_ROUTED := $(BP_CORE)/route.odb
 endif
