@@ -160,7 +160,7 @@ counting the steps that passed and failed, in about 15 minutes on 15 cores.
 | `make bp_core-place`, `make berthoudpass-place` | flow of one level through placement |
 | `make bp_core-grt` | `bp_core` through its clock tree, global route and antenna repair (`make bp_core-grt-report`: its slack and size) |
 | `make bp_core-route-start`, `make bp_core-route` | `bp_core`'s first seven detailed-route passes, then the router's later passes in rounds of four, each a session of its own (`route_round.tcl`), antenna repair and fill cells |
-| `make bp_core-route-eco` to `make bp_core-route-eco4` | a round of timing ECO on `bp_core`'s routed database: clock buffers for the SRAMs and far registers, repair on extracted parasitics scaled to each corner as sign-off scales them, the changes carried into the routed database, guides from a global route of the whole design, detailed routing, a round of later passes, antenna repair and fill (`BP_CORE_ROUTE_ECO` = 0 to 4 rounds before the final stage, 3 by default; rounds 1 to 3 also route again the nets that the stage before left in violation, the fourth does only that) |
+| `make bp_core-route-eco` to `make bp_core-route-eco5` | a round of timing ECO on `bp_core`'s routed database: clock buffers for the SRAMs and far registers, repair on extracted parasitics scaled to each corner as sign-off scales them, the changes carried into the routed database, guides from a global route of the whole design, detailed routing, a round of later passes, antenna repair and fill (`BP_CORE_ROUTE_ECO` = 0 to 5 rounds before the final stage, 5 by default; rounds 1 to 4 also route again the nets that the stage before left in violation; round 4 repairs on the extracted wires alone; round 5 only buffers the SRAM outputs over their capacitance limit and puts antenna diodes on two named nets) |
 | `make berthoudpass-gds` | the top to a filled GDS with seal ring (`BP_CORE_DIR` names `bp_core`'s views) |
 | `make signoff` | both levels to GDS, both sign-off runs, and the project's own simulations and reports |
 | `make reports` | constraint check, lanes and output window, flat timing, `core_clk` tree, IR drop, routed signal layers, antennas across `bp_core`'s edge (`make antenna-strict`: the chip's GDS against the kit's antenna deck with a diode counted only at the layers that join it) |
