@@ -502,6 +502,7 @@ Records
 - `r31 bp_core's third route ECO round, 16 mA output pads, and metal fill over bp_core <r31_bp_core_third_eco_16mA.rst>`_
 - `r32 bp_core's fourth route ECO round, repaired on the extracted wires <r32_bp_core_extracted_repair.rst>`_
 - `r33 the top with strong buffers on bp_core's reset input <r33_top_reset_drive.rst>`_
+- `r34 bp_core's fifth route ECO round: the SRAM output buffered, two antenna diodes; bp_core signed off <r34_bp_core_fifth_eco.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.

@@ -2,28 +2,28 @@ name,figure,value
 berthoudpass,bench_idle_cycles,0
 berthoudpass,bench_release_latency,9
 berthoudpass,bench_tuple_cycles,1280
-berthoudpass,cell_area_um2,301651
+berthoudpass,cell_area_um2,301586
 berthoudpass,core_area_um2,7.24428e+06
 berthoudpass,die_area_um2,1.15756e+07
 berthoudpass,excepted_endpoints,1666
 berthoudpass,exceptions,20
-berthoudpass,hold_slack_ns,0.117157
+berthoudpass,hold_slack_ns,0.117822
 berthoudpass,max_delays_ns,80
 berthoudpass,period_ns,10
-berthoudpass,power_mw,144.747
-berthoudpass,setup_slack_ns,0.608017
+berthoudpass,power_mw,144.752
+berthoudpass,setup_slack_ns,0.607274
 berthoudpass,synth_cells,9700
 berthoudpass,timed_endpoints,12144
-berthoudpass,wire_length_um,1.02895e+06
-bp_core,cell_area_um2,955724
+berthoudpass,wire_length_um,1.02908e+06
+bp_core,cell_area_um2,955761
 bp_core,core_area_um2,4.4669e+06
 bp_core,die_area_um2,4.47048e+06
 bp_core,excepted_endpoints,0
 bp_core,exceptions,5
-bp_core,hold_slack_ns,0.115676
+bp_core,hold_slack_ns,0.115539
 bp_core,period_ns,10
-bp_core,power_mw,63.1612
-bp_core,setup_slack_ns,0.027787
+bp_core,power_mw,63.1613
+bp_core,setup_slack_ns,0.027721
 bp_core,synth_cells,44892
 bp_core,timed_endpoints,27472
-bp_core,wire_length_um,5.23152e+06
+bp_core,wire_length_um,5.23166e+06

@@ -8,18 +8,16 @@ stream of 24-bit pixel pairs at 100 MHz. The chip has a pad ring and two levels:
 the chip top `berthoudpass` and the hardened partition `bp_core`, which holds the
 SRAMs and all logic that touches them.
 
-<img src="runs/img/r32_bp_core_final.png" width="320" alt="routed bp_core, run r32">
+<img src="runs/img/r34_bp_core_final.png" width="320" alt="routed bp_core, run r34">
 
 Both levels have been taken through every stage: `bp_core` routed in detail,
 filled, written to GDS with its routed timing views, and signed off; the top
 routed to a filled GDS with pad ring and seal ring on those views and signed
-off. The chip is **not signed off**. `bp_core`'s full sign-off (run r32, DRC
-included) passes every check but one: one SRAM output drives 73.98 fF against
-its pin's 64 fF. Its setup is met (+0.028 ns at slow) for the first time. The
-top (run r33) passes every check of its own but the `tool:` row of routing;
-its level check waits on `bp_core`'s pass, and its DRC has not run whole.
-Flat timing across the levels passes; the `core_clk` tree misses its
-insertion and skew (see the open items).
+off. The chip is **not signed off**. `bp_core` is signed off: its full
+sign-off (run r34, every check with DRC) says SIGNOFF PASS. The top (run
+r34) passes every check but the `tool:` row of routing, its level check
+included; its DRC has not run whole. Flat timing across the levels passes;
+the `core_clk` tree misses its insertion and skew (see the open items).
 
 The RTL is frozen at commit f79eb58. After it, one change was made, with its
 reason: every output pad became `sg13g2_IOPadOut16mA` (commit cc9d458, review
@@ -27,33 +25,33 @@ row S3, from the output-drive report of run r30).
 
 ## Targets and results
 
-Figures come from run r32 for `bp_core` (its fourth route ECO round on
-commit 5f388c3's flow, rounds 1 to 3 being run r31's, with its full sign-off,
-DRC included) and run r33 for the top (on run r32's views, flow of commit
-3b27810 with the chip fill of commit 236aca6, signed off without DRC), and
-the project's reports (`make flat-timing clock-report lane-output-report
-output-drive-report ir-report wire-layers`) ran on their sign-off data. The output bank figures come from `make sso`
+Figures come from run r34 (flow of commit f1771ab): `bp_core` after its
+fifth route ECO round, rounds 1 to 3 being run r31's and round 4 run r32's,
+with its full sign-off, DRC included; the top built again on its views and
+signed off without DRC; and the project's reports (`make flat-timing
+clock-report lane-output-report output-drive-report ir-report wire-layers`)
+on their sign-off data. The output bank figures come from `make sso`
 (commit e138620), and bench figures from the sign-off runs' benches with
 `LANE_FIFO_DEPTH` = 4.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 100 MHz at 1.08 V, 125 C | met at each level in sign-off: top +0.608 ns (r33), `bp_core` +0.028 ns at slow (r32; run r31 -0.502 ns); flat +0.028 ns, inside `bp_core` (`make flat-timing`, r33) | r32, r33 |
-| Hold | slow and fast corners | met at both levels in sign-off: top +0.117 ns at fast, `bp_core` +0.116 ns at fast; flat +0.108 ns at fast in both modes | r32, r33 |
-| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 4.083 ns and 1.179 ns at slow, 0.647 ns spread at fast (insertion 1.974 ns at fast met) | `make clock-report`, r33 |
-| Port register skew (sign-off `clocks`) | at most 0.5 ns | met at both levels in sign-off | r32, r33 |
-| Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | met: 1.131 ns widest (lane 2), insertion 1.656 to 1.932 ns at slow | `make lane-output-report`, r33 |
-| Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | met at both corners with the 16 mA pads: every pin settles at least 4.108 ns before and holds 3.851 ns after `out_clk` at slow, transitions up to 2.81 ns. With the whole south bank switching through 2 nH bond wires the outputs move by at most 0.13 ns (estimate) | `make lane-output-report`, r33; `make sso` |
+| Core clock, setup | 100 MHz at 1.08 V, 125 C | met at each level in sign-off: top +0.607 ns, `bp_core` +0.028 ns at slow; flat +0.028 ns, inside `bp_core` (`make flat-timing`) | r34 |
+| Hold | slow and fast corners | met at both levels in sign-off: top +0.118 ns at fast, `bp_core` +0.116 ns at fast; flat +0.106 ns at fast in both modes | r34 |
+| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 4.084 ns and 1.176 ns at slow, 0.647 ns spread at fast (insertion 1.977 ns at fast met) | `make clock-report`, r34 |
+| Port register skew (sign-off `clocks`) | at most 0.5 ns | met at both levels in sign-off | r34 |
+| Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | met: 1.131 ns widest (lane 2), insertion 1.650 to 1.932 ns at slow | `make lane-output-report`, r34 |
+| Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | met at both corners with the 16 mA pads: every pin settles at least 4.107 ns before and holds 3.849 ns after `out_clk` at slow, transitions up to 2.81 ns. With the whole south bank switching through 2 nH bond wires the outputs move by at most 0.13 ns (estimate) | `make lane-output-report`, r34; `make sso` |
 | Release latency | at most 10 cycles | 9 | chip bench `latency` |
 | Tuple spacing `tuple_cycles` | at most 1,280 | 1,280 | chip bench `workload` |
 | Idle cycles `idle_cycles` | 0 | 0 | chip bench `workload` |
-| Starting utilization | 53% | 51.8% (the core is heightened to keep 100 um between `bp_core` and the keep-out) | `make ir-report` floorplan check, r33 |
-| Core aspect | 1.0 to 1.2 | 1.028 | `make ir-report` floorplan check, r33 |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5 at either level (`make wire-layers`) | r33 |
-| Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | met: VDD 0.871% (0.099% + 0.772%), VSS 0.787% (0.116% + 0.671%) | `make ir-report`, r33 |
-| Size | about 31,000 placed cells | 61,789 placed in `bp_core`, 14,313 at the top; planned size corrected | r32, r33 |
-| Mutants | top 26 of 30 and 14 of 20; `bp_core` 85% | top 90% and 80% of control, met; `bp_core` 86.7% and 95% of control with its own bench (`bp_core_tb`), which is its main bench and what a release counts, met | r31; `bp_core` passes again in r32 |
-| Coverage | 90% of lines and branches | `bp_core` 96.1% and 94.7% with `bp_core_tb`; top 98.5% and 98.1% | r31; both pass again in r32 |
+| Starting utilization | 53% | 51.8% (the core is heightened to keep 100 um between `bp_core` and the keep-out) | `make ir-report` floorplan check, r34 |
+| Core aspect | 1.0 to 1.2 | 1.028 | `make ir-report` floorplan check, r34 |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5 at either level (`make wire-layers`) | r34 |
+| Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | met: VDD 0.871% (0.099% + 0.772%), VSS 0.787% (0.116% + 0.671%) | `make ir-report`, r34 |
+| Size | about 31,000 placed cells | 61,794 placed in `bp_core`, 14,301 at the top (fill, pads and macros aside); planned size corrected | r34 |
+| Mutants | top 26 of 30 and 14 of 20; `bp_core` 85% | top 90% and 80% of control, met; `bp_core` 86.7% and 95% of control with its own bench (`bp_core_tb`), which is its main bench and what a release counts, met | r31; `bp_core` passes again in r34 |
+| Coverage | 90% of lines and branches | `bp_core` 96.1% and 94.7% with `bp_core_tb`; top 98.5% and 98.1% | r31; both pass again in r34 |
 
 ## What is closed and what is open
 
@@ -72,31 +70,21 @@ window with a full swing), and the project's reports of flat timing,
 `core_clk` tree, IR drop, routed signal layers and antennas across the
 partition's edge, each seen to refuse a faulty input (flat timing and the
 `core_clk` report fails on run r33, and the antenna report on run r31; see
-below). In sign-off, `bp_core` (run r32, every check with DRC) passes
-everything but one electrical item: setup (+0.028 ns at slow) and hold,
-DRC, LVS, routing (0 shorts, 0 rule violations, 0 opens), antennas, clocks,
-IR drop, power, equivalence, RTL, structure, crossings, exceptions,
-constraints, bench, coverage, mutants and gate-level simulation. The top (run
-r33, every check but DRC) passes everything of its own but the `tool:` row
-of routing, and its LVS. Flat timing across both levels passes in both
-modes at both corners (run r33). The chip draws 144.75 mW at slow, 63.16 mW
-of it in `bp_core` (run r33's sign-off).
+below). `bp_core` is signed off (run r34, every check with DRC: SIGNOFF
+PASS): setup (+0.028 ns at slow) and hold, slew and capacitance, DRC, LVS,
+routing (0 shorts, 0 rule violations, 0 opens), antennas, clocks, IR drop,
+power, equivalence, RTL, structure, crossings, exceptions, constraints,
+bench, coverage, mutants and gate-level simulation. The top (run r34, every
+check but DRC) passes everything but the `tool:` row of routing, with its
+LVS and its level check, which finds `bp_core`'s run passed. Flat timing
+across both levels passes in both modes at both corners (run r34). The chip
+draws 144.75 mW at typical, 63.16 mW of it in `bp_core` (run r34's
+sign-off).
 
 Open:
 
-- `bp_core` electrical: one SRAM data output,
-  `u_xbar/g_bank[0].u_sram/u_macro/A_DOUT[63]`, drives 73.98 fF at slow
-  against its pin's 64 (run r32; run r31 also had 9 slew pins and two more
-  outputs over). This alone keeps `bp_core`'s sign-off OPEN, and with it the
-  top's level check. The route ECO's repair on the extracted wires skipped
-  the pin in run r32 (a macro's bus pin was not found by its pattern); with
-  that mended, rebuilds of the round buffered it and their detailed route
-  kept 56 violations after four and five passes, and were stopped: not at the
-  SRAM, but crossbar nets that the round changed, shorted to the Metal4
-  supply straps (record r32). A build from a clean
-  checkout runs the mended round.
-- `core_clk` from the pad: 4.083 ns and 1.179 ns at slow against 3.5 and 0.6
-  ns, 0.647 ns spread at fast (run r33, `make clock-report`).
+- `core_clk` from the pad: 4.084 ns and 1.176 ns at slow against 3.5 and 0.6
+  ns, 0.647 ns spread at fast (run r34, `make clock-report`).
   `bp_core`'s own tree spreads its registers from 1.895 to about 2.9 ns at
   slow (run r31's sign-off data), the bank registers at the far ends of the
   channels being latest, so the tree inside `bp_core` has to change to meet
@@ -124,7 +112,7 @@ Open:
   wrongly, reading the report's `bp_core` frame as the chip's.
 - The top's routing check counts the 97 ports, whose pins are their bond pads
   on TopMetal2, as nets above Metal5 (a `tool:` row in `signoff/pending`,
-  tried again with signoff 1.6d on run r33); the project's own check of the
+  tried again with signoff 1.6d on run r34); the project's own check of the
   routed wires (`make wire-layers`) stands in.
 - The output-window report judges 50% crossings only: timed with 4 mA pads
   it passes with transitions of 10.6 ns, longer than the period. The swing is
@@ -134,8 +122,8 @@ Open:
   checked with it.
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff.csv`
-holds the figures that the sign-off of `bp_core` (run r32) and the top (run
-r33) recorded.
+holds the figures that the sign-off of `bp_core` and the top (run r34)
+recorded.
 
 ## Required tools
 
