@@ -121,8 +121,21 @@ ir-report wire-layers`` on both levels' sign-off data:
 - Flat timing passes in both modes at both corners: func setup +0.028 ns at
   slow (inside ``bp_core``), hold +0.106 ns at fast.
 - ``core_clk`` from the pad: insertion 4.084 ns and spread 1.176 ns at slow
-  (at ``u_spi/read_hold[2]``), 0.647 ns spread at fast: still missed;
-  ``bp_core``'s registers alone span 2.526 to 4.027 ns at slow.
+  (at ``u_spi/read_hold[2]``), 0.647 ns spread at fast: still missed.
+  At slow, 5,000 of ``bp_core``'s registers arrive between 2.85 and 3.25 ns;
+  its SRAM clock pins and far bank registers come up to 4.03 ns, and the
+  top's registers, balanced to ``bp_core``'s view, mostly after 3.7 ns.
+
+Where ``bp_core``'s late clock arrivals come from, read on its sign-off
+database at slow with ``report_checks -format full_clock_expanded``: the
+tree builder hung the ten SRAM clock pins on a macro tree of their own, whose
+second buffer (``clkbuf_1_1_0_core_clk``, ``sg13g2_buf_16``) drives 15 loads
+over 1.05 pF of wire, and the wire from it to each SRAM's own clock buffer
+costs 0.6 to 1.1 ns (bank 9's SRAM clock arrives 0.77 ns after the bulk of
+the registers). The buffers that the first route ECO round gave registers
+far out on trunk nets stand at the register, so about 0.8 ns of input wire
+comes before them (``u_xbar/register_clock_buffer13644``). The tree inside
+``bp_core`` has to be built again, not mended at the top.
 - Lanes: spread 0.968 to 1.131 ns, insertion 1.650 to 1.932 ns at slow.
 - Output window: every pin settles at least 4.107 ns before ``out_clk`` and
   holds 3.849 ns after it at slow (4.465 and 4.236 ns at fast), transitions

@@ -85,10 +85,13 @@ Open:
 
 - `core_clk` from the pad: 4.084 ns and 1.176 ns at slow against 3.5 and 0.6
   ns, 0.647 ns spread at fast (run r34, `make clock-report`).
-  `bp_core`'s own tree spreads its registers from 1.895 to about 2.9 ns at
-  slow (run r31's sign-off data), the bank registers at the far ends of the
-  channels being latest, so the tree inside `bp_core` has to change to meet
-  the spread.
+  Most of `bp_core`'s registers arrive at 2.85 to 3.25 ns, but its SRAM
+  clock pins and far bank registers come up to 4.03 ns, and the top's
+  registers, balanced to `bp_core`'s view, mostly after 3.7 ns. Inside
+  `bp_core` the SRAM pins hang on a separate macro tree whose long wires
+  cost 0.6 to 1.1 ns, and the buffers that the route ECO gave far registers
+  stand at the register, behind about 0.8 ns of wire. The tree inside
+  `bp_core` has to be built again to meet the spread.
 - The chip's DRC has not run whole, and not on the chips of runs r32 and
   r33. Its extra
   rules need about 30 GB and were killed for memory (run r30) or stopped
