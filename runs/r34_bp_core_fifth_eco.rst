@@ -131,8 +131,8 @@ database at slow with ``report_checks -format full_clock_expanded``: the
 tree builder hung the ten SRAM clock pins on a macro tree of their own, whose
 second buffer (``clkbuf_1_1_0_core_clk``, ``sg13g2_buf_16``) drives 15 loads
 over 1.05 pF of wire, and the wire from it to each SRAM's own clock buffer
-costs 0.6 to 1.1 ns (bank 9's SRAM clock arrives 0.77 ns after the bulk of
-the registers). The buffers that the first route ECO round gave registers
+costs 0.6 to 1.1 ns (flat, bank 9's SRAM clock pin arrives at 4.03 ns, the
+median register at 3.10 ns). The buffers that the first route ECO round gave registers
 far out on trunk nets stand at the register, so about 0.8 ns of input wire
 comes before them (``u_xbar/register_clock_buffer13644``). The tree inside
 ``bp_core`` has to be built again, not mended at the top.
