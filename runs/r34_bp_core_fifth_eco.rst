@@ -144,6 +144,11 @@ comes before them (``u_xbar/register_clock_buffer13644``). The tree inside
   VSS 0.787% (0.116% and 0.671%), against 2.5%.
 - Floorplan checks and signal layers pass.
 
+``make antenna-strict`` (the kit's antenna deck with a diode counted only at
+the layers that join it, on the chip's GDS, 76 minutes) finds no marker. On
+run r31's chip it had marked the two nets that now have diodes, at strict
+ratios of 202.13 and 200.13 against 200.
+
 .. image:: img/r34_top_final.png
    :width: 400
    :alt: routed top, run r34

@@ -70,7 +70,9 @@ window with a full swing), and the project's reports of flat timing,
 `core_clk` tree, IR drop, routed signal layers and antennas across the
 partition's edge, each seen to refuse a faulty input (flat timing and the
 `core_clk` report fails on run r33, and the antenna report on run r31; see
-below). `bp_core` is signed off (run r34, every check with DRC: SIGNOFF
+below). The stricter antenna deck finds no marker on run r34's chip (`make
+antenna-strict`, 76 minutes), since round 5 put diodes on the two `bp_core`
+nets that it marked on run r31. `bp_core` is signed off (run r34, every check with DRC: SIGNOFF
 PASS): setup (+0.028 ns at slow) and hold, slew and capacitance, DRC, LVS,
 routing (0 shorts, 0 rule violations, 0 opens), antennas, clocks, IR drop,
 power, equivalence, RTL, structure, crossings, exceptions, constraints,
@@ -104,15 +106,6 @@ Open:
   on a GDS built with it finds no marker (Activ 36.5%, Metal1 42.1%, Metal2
   40.8%), but sign-off has not read it, nor have the whole front-end,
   back-end and extra decks. `bp_core`'s own DRC passes (run r32).
-- Antennas (`make antenna-strict`, run r31): the stricter deck marks two nets
-  inside `bp_core`, a scan net into `queue_data[1][49]`'s SCD (ratio 202.13
-  against 200) and the crossbar link `u_xbar/g_row[1].u_row/_405_` (200.13),
-  each with Metal4 cut off from its driver by a short Metal5 hop and no
-  diode. Sign-off reads 199.68 and 199.57, since its ratio leaves out the
-  pin's own Metal1, and the flow's antenna repair has no margin on metal
-  (the kit gives metal only a cumulative ratio, which `-ratio_margin` does not
-  scale). Both nets stand unchanged in run r32. Run r31's record placed them
-  wrongly, reading the report's `bp_core` frame as the chip's.
 - The top's routing check counts the 97 ports, whose pins are their bond pads
   on TopMetal2, as nets above Metal5 (a `tool:` row in `signoff/pending`,
   tried again with signoff 1.6d on run r34); the project's own check of the
