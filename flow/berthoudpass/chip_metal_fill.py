@@ -127,9 +127,35 @@ for name, rule in LAYERS.items():
         slabs = [slab for slab in slabs if min(slab.width(), slab.height()) >= width]
         if slabs:
             rectangles.insert(max(slabs, key=lambda slab: slab.area()))
+
+    # Drop the smaller of any two pieces closer than the fill spacing (MFil.b). Pieces cut on either side of a
+    # drawn corner can meet corner to corner: in run r34 two Metal2 pieces stood 0.15 um apart.
+    pieces = list(rectangles.each())
+    bin_size = to_dbu(10.0)
+    bins = {}
+    for number, piece in enumerate(pieces):
+        box = piece.bbox()
+        for column in range(box.left // bin_size, box.right // bin_size + 1):
+            for row in range(box.bottom // bin_size, box.top // bin_size + 1):
+                bins.setdefault((column, row), []).append(number)
+    dropped = set()
+    for pair in rectangles.space_check(to_dbu(METAL_CLEARANCE), False, pya.Metrics.Euclidian).each():
+        sides = []
+        for edge in (pair.first, pair.second):
+            near = bins.get((edge.p1.x // bin_size, edge.p1.y // bin_size), [])
+            sides.append([number for number in near if pieces[number].bbox().enlarged(1, 1).contains(edge.p1)
+                          and pieces[number].bbox().enlarged(1, 1).contains(edge.p2)])
+        candidates = [number for side in sides for number in side]
+        if len(candidates) < 2:
+            raise RuntimeError(f"chip_metal_fill: {name} spacing marker {pair} not traced to two pieces")
+        if not any(number in dropped for number in candidates):
+            dropped.add(min(candidates, key=lambda number: pieces[number].area()))
+    rectangles = pya.Region([piece for number, piece in enumerate(pieces) if number not in dropped])
+    if rectangles.space_check(to_dbu(METAL_CLEARANCE), False, pya.Metrics.Euclidian).count():
+        raise RuntimeError(f"chip_metal_fill: {name} pieces still closer than {METAL_CLEARANCE} um")
     chip.shapes(filler).insert(rectangles)
-    print(f"chip_metal_fill: {name} {rectangles.count()} rectangles, {rectangles.area() * dbu * dbu / 1e6:.3f} mm2",
-          flush=True)
+    print(f"chip_metal_fill: {name} {rectangles.count()} rectangles, {rectangles.area() * dbu * dbu / 1e6:.3f} mm2, "
+          f"{len(dropped)} dropped for spacing", flush=True)
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
