@@ -149,6 +149,48 @@ the layers that join it, on the chip's GDS, 76 minutes) finds no marker. On
 run r31's chip it had marked the two nets that now have diodes, at strict
 ratios of 202.13 and 200.13 against 200.
 
+The chip's DRC
+--------------
+
+``signoff run signoff/berthoudpass.toml --only drc -j 3`` on this chip,
+with ``bp_core``'s passing run beside it, did not finish in the session.
+What finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Markers
+   * - density
+     - none
+   * - wells, front end
+     - none
+   * - back end
+     - 1,329 ``Pad.fR`` (the kit's bond pad against its I/O cell, not counted)
+   * - extra rules, four of six decks
+     - 536 of ``M2.d`` to ``M5.d``, all inside ``bp_core``; 4 ``M2Fil.b``
+
+The minimum-area markers lie on wire ends inside ``bp_core`` (for example a
+0.2 by 0.57 um Metal2 piece at (1816.22, 2571.09) um). With ``bp_core``'s own
+run passed, sign-off takes ``bp_core`` as a black box: its copy of the chip
+keeps ``bp_core``'s wires but not the via cells under them or its standard
+cells, so a wire end that ends on a via falls under the minimum area.
+``bp_core``'s own GDS has the via there, and its own DRC with the same deck
+passes. ``make drc-core-markers`` (``scripts/drc_core_markers.py``) finds a
+via of that metal under each of the 536 markers; they stand as ``tool:``
+rows.
+
+The four ``M2Fil.b`` markers are two places of the chip's own Metal2 fill
+(at about (566, 2433) and (2903, 1946) um), where pieces cut on either side
+of a drawn corner met corner to corner 0.15 um apart. ``chip_metal_fill.py``
+now drops the smaller piece of each such pair (2 pieces on this layout,
+commit b4b142d). The GDS built again with it passed the top's sign-off of
+every check but DRC as before (28 checks, the routing ``tool:`` row open).
+
+The decks of the front-end and fill rules and of the latch-up rules
+``LU.c`` and ``LU.c1`` had not finished after more than two hours, on
+either GDS.
+
 .. image:: img/r34_top_final.png
    :width: 400
    :alt: routed top, run r34
