@@ -186,10 +186,12 @@ of a drawn corner met corner to corner 0.15 um apart. ``chip_metal_fill.py``
 now drops the smaller piece of each such pair (2 pieces on this layout,
 commit b4b142d). The GDS built again with it passed the top's sign-off of
 every check but DRC as before (28 checks, the routing ``tool:`` row open).
+Its own DRC run reached the same point with the same markers but the four
+``M2Fil.b``, and ``make drc-core-markers`` passes on it.
 
 The decks of the front-end and fill rules and of the latch-up rules
-``LU.c`` and ``LU.c1`` had not finished after more than two hours, on
-either GDS.
+``LU.c`` and ``LU.c1`` had not finished on either GDS, after more than two
+hours on the first.
 
 .. image:: img/r34_top_final.png
    :width: 400

@@ -107,9 +107,10 @@ Open:
   leaves out the via cells under them, so wire ends on a via fall under the
   minimum area (`tool:` rows in `signoff/pending`). `make drc-core-markers`
   stands in: it finds every one of the 536 on a via of `bp_core`'s own GDS,
-  whose own DRC passes. The decks of the front-end and fill rules and of
-  the latch-up rules had not finished after more than two hours, nor had a
-  second run on the GDS built with the mended fill.
+  whose own DRC passes. A second run, on the GDS built with the mended
+  fill, reached the same point without the fill markers. The decks of the
+  front-end and fill rules and of the latch-up rules had not finished on
+  either GDS, after more than two hours on the first.
 - The top's routing check counts the 97 ports, whose pins are their bond pads
   on TopMetal2, as nets above Metal5 (a `tool:` row in `signoff/pending`,
   tried again with signoff 1.6d on run r34); the project's own check of the
