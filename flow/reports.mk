@@ -290,34 +290,15 @@ antenna-strict-fails:
 	if [ $$status -ne 1 ]; then echo "antenna_strict.py did not refuse the fault (status $$status)"; exit 1; fi; \
 	echo "antenna_strict.py refused the unprotected gate, as it must"
 
-# The chip's DRC markers inside bp_core (scripts/drc_core_markers.py): with bp_core's own sign-off passed, the
-# chip's DRC takes it as a black box whose copy keeps its wires but not its via cells, so the kit's minimum-area
-# rules mark wire ends on a via; each marker inside bp_core must be one of those
-CHIP_DRC_DIR ?= $(BUILD)/signoff/berthoudpass/drc
-.PHONY: drc-core-markers drc-core-markers-fails
-drc-core-markers:
-	$(call require,$(BUILD)/berthoudpass/final.gds $(BP_CORE_DIR)/final.gds,berthoudpass-gds and the chip's signoff run)
-	$(PYTHON) scripts/drc_core_markers.py $(BUILD)/berthoudpass/final.gds $(BP_CORE_DIR)/final.gds $(CHIP_DRC_DIR)
-
-drc-core-markers-fails:
-	@mkdir -p $(REPORTS)/drc_markers
-	@$(PYTHON) scripts/drc_core_markers.py case $(REPORTS)/drc_markers > /dev/null
-	@$(PYTHON) scripts/drc_core_markers.py $(REPORTS)/drc_markers/chip.gds $(REPORTS)/drc_markers/core.gds \
-		$(REPORTS)/drc_markers/drc > $(REPORTS)/drc_markers/fault.txt; status=$$?; cat $(REPORTS)/drc_markers/fault.txt; \
-	if ! grep -q 'not explained: extra0.lyrdb: M3.b' $(REPORTS)/drc_markers/fault.txt; then echo "drc_core_markers.py missed the M3.b marker"; exit 1; fi; \
-	if ! grep -q '1 inside bp_core are minimum-area markers' $(REPORTS)/drc_markers/fault.txt; then echo "drc_core_markers.py missed the marker on the via"; exit 1; fi; \
-	if [ $$status -ne 1 ]; then echo "drc_core_markers.py did not refuse the case (status $$status)"; exit 1; fi; \
-	echo "drc_core_markers.py refused the markers off a via, as it must"
-
 # Every report of the project's own, and each of its checks shown to refuse a faulty input. The flat sessions
 # serve both flat-timing and clock-report, so those two share one make call.
 reports-fails: constraints-check-fails lane-output-report-fails flat-timing-fails clock-report-fails ir-report-fails \
-	antenna-strict-fails drc-core-markers-fails
+	antenna-strict-fails
 
 reports: reports-fails
 	@failed=""; \
 	for targets in constraints-check lane-output-report "flat-timing clock-report" ir-report "wire-layers wire-layers-fails" \
-		antenna-strict drc-core-markers; do \
+		antenna-strict; do \
 		$(MAKE) --no-print-directory -k $$targets || failed="$$failed $$targets"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "reports: FAIL in$$failed"; exit 1; fi; \

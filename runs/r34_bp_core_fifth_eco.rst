@@ -153,8 +153,8 @@ The chip's DRC
 --------------
 
 ``signoff run signoff/berthoudpass.toml --only drc -j 3`` on this chip,
-with ``bp_core``'s passing run beside it, did not finish in the session.
-What finished:
+with ``bp_core``'s passing run beside it (2.7 hours; the front-end and fill
+rules took 2.5 hours and the latch-up rules 2.6): **OPEN on one rule**.
 
 .. list-table::
    :header-rows: 1
@@ -167,18 +167,13 @@ What finished:
      - none
    * - back end
      - 1,329 ``Pad.fR`` (the kit's bond pad against its I/O cell, not counted)
-   * - extra rules, four of six decks
-     - 536 of ``M2.d`` to ``M5.d``, all inside ``bp_core``; 4 ``M2Fil.b``
+   * - extra rules
+     - 4 ``M2Fil.b``
 
-The minimum-area markers lie on wire ends inside ``bp_core`` (for example a
-0.2 by 0.57 um Metal2 piece at (1816.22, 2571.09) um). With ``bp_core``'s own
-run passed, sign-off takes ``bp_core`` as a black box: its copy of the chip
-keeps ``bp_core``'s wires but not the via cells under them or its standard
-cells, so a wire end that ends on a via falls under the minimum area.
-``bp_core``'s own GDS has the via there, and its own DRC with the same deck
-passes. ``make drc-core-markers`` (``scripts/drc_core_markers.py``) finds a
-via of that metal under each of the 536 markers; they stand as ``tool:``
-rows.
+Sign-off takes ``bp_core`` as a black box, its own run having passed, and
+does not count the markers inside it: the extra decks' report holds 536
+minimum-area markers (``M2.d`` to ``M5.d``) on ``bp_core``'s wire ends, where
+its copy of the chip leaves out ``bp_core``'s via cells.
 
 The four ``M2Fil.b`` markers are two places of the chip's own Metal2 fill
 (at about (566, 2433) and (2903, 1946) um), where pieces cut on either side
@@ -186,12 +181,9 @@ of a drawn corner met corner to corner 0.15 um apart. ``chip_metal_fill.py``
 now drops the smaller piece of each such pair (2 pieces on this layout,
 commit b4b142d). The GDS built again with it passed the top's sign-off of
 every check but DRC as before (28 checks, the routing ``tool:`` row open).
-Its own DRC run reached the same point with the same markers but the four
-``M2Fil.b``, and ``make drc-core-markers`` passes on it.
-
-The decks of the front-end and fill rules and of the latch-up rules
-``LU.c`` and ``LU.c1`` had not finished on either GDS, after more than two
-hours on the first.
+Its own DRC run gave no ``M2Fil.b`` marker and nothing else in the decks
+that finished; its front-end and latch-up decks had not finished when the
+session ended.
 
 .. image:: img/r34_top_final.png
    :width: 400

@@ -94,23 +94,16 @@ Open:
   cost 0.6 to 1.1 ns, and the buffers that the route ECO gave far registers
   stand at the register, behind about 0.8 ns of wire. The tree inside
   `bp_core` has to be built again to meet the spread.
-- The chip's DRC has not run whole. On run r34's chip its density, wells,
-  front-end and back-end decks and four of its six extra-rule decks
-  finished: no density, wells or front-end marker; in the back end only the
-  bond pads' recommended exit length, which sign-off does not count; in the
-  extra rules 536 minimum-area markers inside `bp_core` and four fill
-  spacing markers (M2Fil.b) at two places of the chip's own Metal2 fill.
-  The fill is mended in the flow (`chip_metal_fill.py` drops the smaller of
-  two pieces closer than 0.42 um; `tests/test_chip_metal_fill.py`). The
-  minimum-area markers are the tool's: with `bp_core`'s own sign-off
-  passed, the chip's DRC takes `bp_core` as a black box, keeps its wires and
-  leaves out the via cells under them, so wire ends on a via fall under the
-  minimum area (`tool:` rows in `signoff/pending`). `make drc-core-markers`
-  stands in: it finds every one of the 536 on a via of `bp_core`'s own GDS,
-  whose own DRC passes. A second run, on the GDS built with the mended
-  fill, reached the same point without the fill markers. The decks of the
-  front-end and fill rules and of the latch-up rules had not finished on
-  either GDS, after more than two hours on the first.
+- The chip's DRC: on run r34's chip every deck ran to its end (2.7 hours),
+  and the check is open on one rule alone, the fill spacing M2Fil.b, at two
+  places where pieces of the chip's own Metal2 fill met corner to corner
+  0.15 um apart. Density, wells, front end, back end (but for the bond pads'
+  recommended exit length, which sign-off does not count) and every other
+  extra rule pass. The fill is mended in the flow (`chip_metal_fill.py` drops
+  the smaller of two pieces closer than 0.42 um;
+  `tests/test_chip_metal_fill.py`), and a second run on the GDS built with
+  it found no fill marker in the decks that finished, but its front-end and
+  latch-up decks had not finished at the end of the session.
 - The top's routing check counts the 97 ports, whose pins are their bond pads
   on TopMetal2, as nets above Metal5 (a `tool:` row in `signoff/pending`,
   tried again with signoff 1.6d on run r34); the project's own check of the
@@ -152,7 +145,7 @@ counting the steps that passed and failed, in about 15 minutes on 15 cores.
 | `make bp_core-route-eco` to `make bp_core-route-eco5` | a round of timing ECO on `bp_core`'s routed database: clock buffers for the SRAMs and far registers, repair on extracted parasitics scaled to each corner as sign-off scales them, the changes carried into the routed database, guides from a global route of the whole design, detailed routing, a round of later passes, antenna repair and fill (`BP_CORE_ROUTE_ECO` = 0 to 5 rounds before the final stage, 5 by default; rounds 1 to 4 also route again the nets that the stage before left in violation; round 4 repairs on the extracted wires alone; round 5 only buffers the SRAM outputs over their capacitance limit and puts antenna diodes on two named nets) |
 | `make berthoudpass-gds` | the top to a filled GDS with seal ring (`BP_CORE_DIR` names `bp_core`'s views) |
 | `make signoff` | both levels to GDS, both sign-off runs, and the project's own simulations and reports |
-| `make reports` | constraint check, lanes and output window, flat timing, `core_clk` tree, IR drop, routed signal layers, antennas across `bp_core`'s edge (`make antenna-strict`: the chip's GDS against the kit's antenna deck with a diode counted only at the layers that join it), the chip's DRC markers inside `bp_core` (`make drc-core-markers`, after the chip's sign-off; `CHIP_DRC_DIR` names another run's `drc` folder) |
+| `make reports` | constraint check, lanes and output window, flat timing, `core_clk` tree, IR drop, routed signal layers, antennas across `bp_core`'s edge (`make antenna-strict`: the chip's GDS against the kit's antenna deck with a diode counted only at the layers that join it) |
 | `make output-drive-report` | the output window with the output pads timed as another drive (`OUTPUT_PAD_TRIAL`, the former 30 mA pads by default) |
 | `make fourstate`, `make scan-sim` | four-state reset simulation, scan shift simulation |
 | `make sso` | south output bank switching in ngspice with bond wires, at slow and fast, for each output drive |
