@@ -15,8 +15,10 @@ filled, written to GDS with its routed timing views, and signed off; the top
 routed to a filled GDS with pad ring and seal ring on those views and signed
 off. The chip is **not signed off**. `bp_core` is signed off: its full
 sign-off (run r34, every check with DRC) says SIGNOFF PASS. The top (run
-r34) passes every check but the `tool:` row of routing, its level check
-included; its DRC has not run whole. Flat timing across the levels passes;
+r34) passes every check but the `tool:` row of routing and DRC, its level
+check included. Its DRC, run whole, is open on the fill spacing of the chip's
+own Metal2 fill alone, which the flow now mends; the run on the mended GDS
+has not finished. Flat timing across the levels passes;
 the `core_clk` tree misses its insertion and skew (see the open items).
 
 The RTL is frozen at commit f79eb58. After it, one change was made, with its
