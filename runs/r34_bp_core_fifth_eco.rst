@@ -181,9 +181,10 @@ of a drawn corner met corner to corner 0.15 um apart. ``chip_metal_fill.py``
 now drops the smaller piece of each such pair (2 pieces on this layout,
 commit b4b142d). The GDS built again with it passed the top's sign-off of
 every check but DRC as before (28 checks, the routing ``tool:`` row open).
-Its own DRC run gave no ``M2Fil.b`` marker and nothing else in the decks
-that finished; its front-end and latch-up decks had not finished when the
-session ended.
+Its own DRC run (``--only drc -j 3``, 2.7 hours, every deck to its end)
+finds no marker that sign-off counts: the check's only failing item is the
+pending row for DRC, under which nothing fails any more, and that row is
+removed. The chip's DRC passes on this GDS, which ``build/`` now holds.
 
 .. image:: img/r34_top_final.png
    :width: 400

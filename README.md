@@ -15,10 +15,9 @@ filled, written to GDS with its routed timing views, and signed off; the top
 routed to a filled GDS with pad ring and seal ring on those views and signed
 off. The chip is **not signed off**. `bp_core` is signed off: its full
 sign-off (run r34, every check with DRC) says SIGNOFF PASS. The top (run
-r34) passes every check but the `tool:` row of routing and DRC, its level
-check included. Its DRC, run whole, is open on the fill spacing of the chip's
-own Metal2 fill alone, which the flow now mends; the run on the mended GDS
-has not finished. Flat timing across the levels passes;
+r34) passes every check but the `tool:` row of routing, its level check
+included, and its DRC passes on the GDS with the chip's fill as the flow now
+draws it (run whole, in a run of its own). Flat timing across the levels passes;
 the `core_clk` tree misses its insertion and skew (see the open items).
 
 The RTL is frozen at commit f79eb58. After it, one change was made, with its
@@ -30,7 +29,8 @@ row S3, from the output-drive report of run r30).
 Figures come from run r34 (flow of commit f1771ab): `bp_core` after its
 fifth route ECO round, rounds 1 to 3 being run r31's and round 4 run r32's,
 with its full sign-off, DRC included; the top built again on its views and
-signed off without DRC; and the project's reports (`make flat-timing
+signed off without DRC, then its DRC alone on its GDS with the fill of
+commit b4b142d; and the project's reports (`make flat-timing
 clock-report lane-output-report output-drive-report ir-report wire-layers`)
 on their sign-off data. The output bank figures come from `make sso`
 (commit e138620), and bench figures from the sign-off runs' benches with
@@ -80,7 +80,10 @@ routing (0 shorts, 0 rule violations, 0 opens), antennas, clocks, IR drop,
 power, equivalence, RTL, structure, crossings, exceptions, constraints,
 bench, coverage, mutants and gate-level simulation. The top (run r34, every
 check but DRC) passes everything but the `tool:` row of routing, with its
-LVS and its level check, which finds `bp_core`'s run passed. Flat timing
+LVS and its level check, which finds `bp_core`'s run passed. The chip's
+DRC, run alone on that GDS (2.7 hours), passes: density, wells, front end,
+back end and the extra rules (the bond pads' recommended exit length is not
+counted by sign-off). Flat timing
 across both levels passes in both modes at both corners (run r34). The chip
 draws 144.75 mW at typical, 63.16 mW of it in `bp_core` (run r34's
 sign-off).
@@ -96,16 +99,6 @@ Open:
   cost 0.6 to 1.1 ns, and the buffers that the route ECO gave far registers
   stand at the register, behind about 0.8 ns of wire. The tree inside
   `bp_core` has to be built again to meet the spread.
-- The chip's DRC: on run r34's chip every deck ran to its end (2.7 hours),
-  and the check is open on one rule alone, the fill spacing M2Fil.b, at two
-  places where pieces of the chip's own Metal2 fill met corner to corner
-  0.15 um apart. Density, wells, front end, back end (but for the bond pads'
-  recommended exit length, which sign-off does not count) and every other
-  extra rule pass. The fill is mended in the flow (`chip_metal_fill.py` drops
-  the smaller of two pieces closer than 0.42 um;
-  `tests/test_chip_metal_fill.py`), and a second run on the GDS built with
-  it found no fill marker in the decks that finished, but its front-end and
-  latch-up decks had not finished at the end of the session.
 - The top's routing check counts the 97 ports, whose pins are their bond pads
   on TopMetal2, as nets above Metal5 (a `tool:` row in `signoff/pending`,
   tried again with signoff 1.6d on run r34); the project's own check of the
