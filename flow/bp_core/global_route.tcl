@@ -14,6 +14,11 @@ erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 
 source_step_tcl PRE GLOBAL_ROUTE
+# The column trunk's tree is routed on Metal4 and Metal5, whose wires have the least resistance of the signal
+# layers, as its wires were estimated (clock_trunk.tcl)
+if {$::env(BP_CORE_CLOCK_TREE) eq "trunk"} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
+}
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 

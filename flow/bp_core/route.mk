@@ -7,6 +7,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_BP_CORE)/clock.tcl
+# The tree: stock, one tree from the clock pin with the settings above, or trunk, a trunk down the centre column
+# with 30 taps and a tree below each (clock_trunk.tcl)
+export BP_CORE_CLOCK_TREE ?= stock
+export PRE_CTS_TCL = $(FLOW_BP_CORE)/hooks/pre_cts.tcl
 
 # Routing and finish
 # Skip repair at global route, which takes longer than the tree stage here; the clock tree hook has

@@ -9,9 +9,11 @@ BP_CORE_JSON := designs/bp_core.json
 BP_CORE_RTL ?= $(shell $(PYTHON) flow/common/design_files.py $(BP_CORE_JSON))
 BP_CORE_WORK := $(abspath $(BP_CORE))/orfs
 BP_CORE_RESULTS := $(BP_CORE_WORK)/results/ihp-sg13g2/bp_core/base
+# The clock tree: stock or trunk (route.mk)
+BP_CORE_CLOCK_TREE ?= stock
 BP_CORE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(BP_CORE_FLOW)/config.mk) WORK_HOME=$(BP_CORE_WORK) \
-	NUM_CORES=$(BP_CORE_THREADS) BP_CORE_RTL="$(abspath $(BP_CORE_RTL))"
+	NUM_CORES=$(BP_CORE_THREADS) BP_CORE_RTL="$(abspath $(BP_CORE_RTL))" BP_CORE_CLOCK_TREE=$(BP_CORE_CLOCK_TREE)
 BP_CORE_SDC := constraints/bp_core_func.sdc constraints/bp_core_shift.sdc
 # Detailed routing and the route ECO, most of a run, pinned at fourteen threads of the machine's fifteen, since
 # they run alone; at eight, the router's first passes took 12 to 17 minutes each
@@ -138,7 +140,7 @@ bp_core-views: $(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(
 
 $(BP_CORE)/stamps/cts: $(BP_CORE)/stamps/place FORCE
 	$(call content_stamp,$< $(BP_CORE_FLOW)/route.mk $(BP_CORE_FLOW)/clock.tcl $(BP_CORE_FLOW)/mouths.tcl $(BP_CORE_FLOW)/snap.tcl \
-		flow/common/clock_fanout.tcl flow/common/corner_spef.tcl)
+		flow/common/clock_fanout.tcl flow/common/corner_spef.tcl $(BP_CORE_FLOW)/hooks/pre_cts.tcl $(BP_CORE_FLOW)/clock_trunk.tcl,clock tree $(BP_CORE_CLOCK_TREE))
 
 $(BP_CORE)/cts.odb: $(BP_CORE)/stamps/cts $(BP_CORE)/place.odb
 	$(call timed,bp_core-cts,$(BP_CORE),$(BP_CORE_ORFS) do-cts)

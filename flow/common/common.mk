@@ -9,10 +9,11 @@ THREADS := 4
 .PHONY: FORCE
 FORCE:
 
-# Rewrite a stamp only when the content of its inputs changes, so that make reruns a stage for real edits alone
+# Rewrite a stamp only when the content of its inputs changes, so that make reruns a stage for real edits alone;
+# a second argument is a setting that the stage depends on, written into the stamp as text
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@{ sha256sum $(1)$(if $(2),; echo "$(2)"); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
