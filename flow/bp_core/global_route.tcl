@@ -57,6 +57,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# The clock's latest arrivals at the registers and SRAMs on global-route parasitics, over the session's corners
+set values {}
+foreach pin [all_registers -clock_pins] {
+  lappend values [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+}
+set values [lsort -real -index 0 $values]
+puts [format "global route clock: %d sinks from %.3f to %.3f ns after the pin, spread %.3f ns" \
+  [llength $values] [lindex $values 0 0] [lindex $values end 0] [expr {[lindex $values end 0] - [lindex $values 0 0]}]]
+foreach row [concat [lrange $values 0 2] [lrange $values end-4 end]] {
+  puts [format "global route clock:   %.3f %s" {*}$row]
+}
+
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
