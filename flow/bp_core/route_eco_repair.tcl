@@ -120,9 +120,15 @@ remove_stale_scan_out_ties
 # pin saw 214 ps of slew at typical in run r19 against 150. The buffer stands in for the leaf buffer that the
 # net's other sinks have, so the register's clock arrives about as before. From 200 um on: in run r30
 # u_slot_mgr/u_queue/tail[1], 209 um from its trunk buffer beside three leaf buffers, saw 157.6 ps.
+# The column trunk's tree (BP_CORE_CLOCK_TREE = trunk) hangs every register and SRAM clock pin on a leaf of a tap's
+# tree, whose own arrivals were balanced: that tree gets neither these register buffers nor the SRAM buffers below.
 set um [expr {double([$block getDbUnitsPerMicron])}]
+set stock_tree [expr {$::env(BP_CORE_CLOCK_TREE) eq "stock"}]
 set far_registers {}
 foreach net [$block getNets] {
+  if {!$stock_tree} {
+    break
+  }
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
   }
@@ -163,7 +169,7 @@ puts "route eco: [llength $far_registers] registers far out on trunk nets given 
 # slew at typical in run r19 against the SRAM's 0.476 ns. A pin that already has its own driver is left alone.
 set sram_buffers 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || !$stock_tree} {
     continue
   }
   set pin [$inst findITerm A_CLK]

@@ -268,9 +268,11 @@ $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco3.odb,$(BP_CORE)/route_eco2.o
 # A fourth round repairs on the extracted wires alone (extracted_fix.tcl), then hold, and takes the wires off the
 # nets that round 3's last detailed route left in violation too; its setup repair on placement estimates is left
 # out, since in run r31 the third round's own buffers made the worst path. Round 3 must have kept its report.
-# Its extracted repair looks up no macro pin (ROUTE_ECO_FIX_MACROS = 0), as when run r32 built it.
+# Its extracted repair looks up no macro pin (ROUTE_ECO_FIX_MACROS = 0), as when run r32 built it. With the stock
+# tree, round 3 must have kept its report; with the trunk, a round 3 that kept none leaves nothing to rip.
+BP_CORE_ECO4_RIP = $(if $(filter trunk,$(BP_CORE_CLOCK_TREE)),$(call BP_CORE_ECO_RIP,$(BP_CORE)/route_eco3.odb),ROUTE_ECO_RIP_REPORT=$(abspath $(BP_CORE))/route_eco3_drc.rpt)
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco4.odb,$(BP_CORE)/route_eco3.odb,4,ROUTE_ECO_EXTRACTED_FIX=1 \
-	ROUTE_ECO_SETUP_REPAIR=0 ROUTE_ECO_FIX_MACROS=0 ROUTE_ECO_RIP_REPORT=$(abspath $(BP_CORE))/route_eco3_drc.rpt))
+	ROUTE_ECO_SETUP_REPAIR=0 ROUTE_ECO_FIX_MACROS=0 $$(BP_CORE_ECO4_RIP)))
 # A fifth round buffers only the SRAM outputs over their capacitance limit, on the extracted wires, and repairs
 # nothing else: in run r32 one pin (u_xbar/g_bank[0].u_sram/u_macro/A_DOUT[63], 73.98 fF against 64) stayed over,
 # and builds of round 4 that buffered it as well changed enough of the crossbar column that their detailed route
