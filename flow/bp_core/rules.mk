@@ -124,7 +124,7 @@ bp_core-clean:
 	rm -rf $(BP_CORE)/orfs $(BP_CORE)/stamps $(BP_CORE)/*.odb $(BP_CORE)/synth.v
 
 # Clock tree, with setup and hold repair against the propagated clock
-.PHONY: bp_core-cts bp_core-grt bp_core-route-start bp_core-route bp_core-route-eco bp_core-route-eco2 bp_core-route-eco3 bp_core-route-eco4 bp_core-route-eco5 bp_core-final bp_core-views
+.PHONY: bp_core-cts bp_core-grt bp_core-route-start bp_core-route bp_core-route-eco bp_core-route-eco2 bp_core-route-eco3 bp_core-route-eco4 bp_core-route-eco5 bp_core-route-eco6 bp_core-final bp_core-views
 bp_core-cts: $(BP_CORE)/cts.odb
 bp_core-grt: $(BP_CORE)/grt.odb
 bp_core-route-start: $(BP_CORE)/route_start.odb
@@ -134,6 +134,7 @@ bp_core-route-eco2: $(BP_CORE)/route_eco2.odb
 bp_core-route-eco3: $(BP_CORE)/route_eco3.odb
 bp_core-route-eco4: $(BP_CORE)/route_eco4.odb
 bp_core-route-eco5: $(BP_CORE)/route_eco5.odb
+bp_core-route-eco6: $(BP_CORE)/route_eco6.odb
 bp_core-final: $(BP_CORE)/final.odb $(BP_CORE)/final.gds
 bp_core-views: $(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(BP_CORE)/final/bp_core_fast.lib \
 	$(BP_CORE)/final/bp_core_typ.lib
@@ -283,12 +284,19 @@ BP_CORE_DIODE_NETS := g_lane[1].u_write_port/queue_data[2][41] u_xbar/g_row[1].u
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco5.odb,$(BP_CORE)/route_eco4.odb,5,ROUTE_ECO_EXTRACTED_FIX=1 \
 	ROUTE_ECO_FIX_SCOPE=macro_limits ROUTE_ECO_REPAIR=0 ROUTE_ECO_DIODE_NETS="$(BP_CORE_DIODE_NETS)"))
 
+# A sixth round repairs setup on the extracted wires alone and nothing else: no repair_design, no hold repair. With
+# the column trunk (run r35), round 4's detailed route left one link of the crossbar's read-return chain
+# (u_xbar/g_row[3].u_row/_559_, sg13g2_nand3_1) driving 205 fF, and setup at -0.931 ns where the round's repair had
+# judged +0.092 ns.
+$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco6.odb,$(BP_CORE)/route_eco5.odb,6,ROUTE_ECO_EXTRACTED_FIX=1 \
+	ROUTE_ECO_REPAIR=0))
+
 # Extraction, final reports and the GDS with the SRAMs merged
-# BP_CORE_ROUTE_ECO is the number of ECO rounds on the routed database, 0 to 5; run r32 was built after four, run
+# BP_CORE_ROUTE_ECO is the number of ECO rounds on the routed database, 0 to 6; run r32 was built after four, run
 # r34 after five (run r31 after three, run r30 after two; runs r22 and r24, from another global route, after three
 # and four)
 BP_CORE_ROUTE_ECO ?= 5
-BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3 route_eco4 route_eco5).odb
+BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3 route_eco4 route_eco5 route_eco6).odb
 ifeq ($(BP_CORE_ROUTE_ECO),0)
 BP_CORE_ROUTED := $(BP_CORE)/route.odb
 endif
