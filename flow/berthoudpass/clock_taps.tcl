@@ -276,3 +276,146 @@ proc balance_clock_taps { } {
 
 # Keep clock fanout within the kit's limit of eight
 source [file dirname [info script]]/../common/clock_fanout.tcl
+
+# Register clock pins below a clock net, through buffers, delay cells and clock gates
+proc clock_branch_pins { net } {
+  set pins {}
+  foreach term [$net getITerms] {
+    if { ![$term isInputSignal] } {
+      continue
+    }
+    set inst [$term getInst]
+    set out [$inst findITerm X]
+    set name [[$inst getMaster] getName]
+    if { [string match sg13g2_slgcp* $name] && [[$term getMTerm] getName] eq "CLK" } {
+      set out [$inst findITerm GCLK]
+      if { [$out getNet] ne "NULL" } {
+        lappend pins {*}[clock_branch_pins [$out getNet]]
+      }
+    } elseif { $out ne "NULL" && [$out getNet] ne "NULL" && ([string match sg13g2_buf* $name] || [string match sg13g2_dlygate* $name]) } {
+      lappend pins {*}[clock_branch_pins [$out getNet]]
+    } elseif { [string match sg13g2_*df* $name] } {
+      lappend pins [register_clock_pin $term]
+    }
+  }
+  return $pins
+}
+
+# Register clock pins below one load pin of a clock net
+proc clock_branch_pins_of { term } {
+  set inst [$term getInst]
+  set name [[$inst getMaster] getName]
+  if { [string match sg13g2_slgcp* $name] } {
+    set out [$inst findITerm GCLK]
+  } elseif { [string match sg13g2_buf* $name] || [string match sg13g2_dlygate* $name] } {
+    set out [$inst findITerm X]
+  } elseif { [string match sg13g2_*df* $name] } {
+    return [list [register_clock_pin $term]]
+  } else {
+    return {}
+  }
+  if { [$out getNet] eq "NULL" } {
+    return {}
+  }
+  return [clock_branch_pins [$out getNet]]
+}
+
+# The timer's pin of a register's clock pin in the database
+proc register_clock_pin { term } {
+  if { ![info exists ::register_clock_pins] } {
+    set ::register_clock_pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+      set db [sta::sta_to_db_pin $pin]
+      dict set ::register_clock_pins [[$db getInst] getName]/[[$db getMTerm] getName] $pin
+    }
+  }
+  set key [[$term getInst] getName]/[[$term getMTerm] getName]
+  if { ![dict exists $::register_clock_pins $key] } {
+    error "clock_taps: $key is not a register clock pin"
+  }
+  return [dict get $::register_clock_pins $key]
+}
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# Delay each region's ungated register branch to the region's gated registers
+# The tree builder hangs a region's registers that no clock gate drives on a
+# branch of their own beside the gates (a buffer clkbuf_regs_* below the tap),
+# and balances neither against the other. In run r35 the lanes' read-side
+# registers on that branch (24 east, 25 west) were clocked 0.55 to 0.7 ns
+# before the lane registers behind the gates, the earliest core_clk sinks of
+# the chip. A delay cell goes in ahead of the branch's buffer while its mean
+# arrival is more than 0.5 ns early, and a buffer while it is more than half
+# a buffer early.
+proc balance_register_branches { } {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set count 0
+  foreach region { north west south east } {
+    set tap [$block findInst core_clk_tap_$region]
+    if { $tap eq "NULL" } {
+      error "clock_taps: no tap core_clk_tap_$region"
+    }
+    set branches {}
+    set gated {}
+    foreach term [[[$tap findITerm X] getNet] getITerms] {
+      if { ![$term isInputSignal] } {
+        continue
+      }
+      set inst [$term getInst]
+      if { [string match clkbuf_regs_* [$inst getName]] } {
+        lappend branches $inst
+      } else {
+        lappend gated {*}[clock_branch_pins_of $term]
+      }
+    }
+    if { [llength $branches] == 0 || [llength $gated] == 0 } {
+      puts "clock_taps: $region has [llength $branches] register branches and [llength $gated] other registers, nothing to balance"
+      continue
+    }
+    set target [mean_arrival $gated]
+    foreach branch $branches {
+      set pins [clock_branch_pins [[$branch findITerm X] getNet]]
+      if { [llength $pins] == 0 } {
+        continue
+      }
+      set before [mean_arrival $pins]
+      set added 0
+      for { set step 0 } { $step < 20 } { incr step } {
+        set early [expr { $target - [mean_arrival $pins] }]
+        if { $early > 0.5 } {
+          set master $delay_master
+        } elseif { $early > 0.05 } {
+          set master $buffer_master
+        } else {
+          break
+        }
+        set input [$branch findITerm A]
+        set feed [$input getNet]
+        set cell [odb::dbInst_create $block $master core_clk_branch_${region}_$count]
+        set net [odb::dbNet_create $block core_clk_branch_${region}_${count}_net]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect $feed
+        [$cell findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+        $cell setLocation {*}[$branch getLocation]
+        $cell setPlacementStatus PLACED
+        estimate_parasitics -placement
+        incr added
+        incr count
+      }
+      puts [format "clock_taps: %-5s branch %s, %d registers: %.3f ns, now %.3f ns against %.3f ns behind the gates, %d cells added" \
+        $region [$branch getName] [llength $pins] $before [mean_arrival $pins] $target $added]
+    }
+  }
+  global_connect
+  return $count
+}
