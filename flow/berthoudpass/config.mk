@@ -90,6 +90,9 @@ export CTS_BUF_DISTANCE = 400
 export PRE_CTS_TCL = $(FLOW_TOP)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TOP)/post_cts.tcl
+# With bp_core's column trunk (BP_CORE_CLOCK_TREE = trunk), the top also balances each region's ungated register
+# branch to the registers behind its clock gates (clock_taps.tcl)
+export BP_CORE_CLOCK_TREE ?= stock
 # Extraction gave hold up to 0.19 ns less than the tree and global route stages repaired to, on the path into
 # bp_core's lane0_valid pin (run r21: -0.040 ns at fast in sign-off). A margin of 0.3 ns stopped the tree stage on
 # run r20's views (RSZ-0060 after 2,597 hold buffers, 4,912 endpoints under the margin), so it stays at 0.15.

@@ -23,9 +23,11 @@ estimate_parasitics -placement
 source $::env(FLOW_TOP)/clock_taps.tcl
 split_clock_fanout
 balance_clock_taps
-balance_register_branches
-detailed_placement
-estimate_parasitics -placement
+if { $::env(BP_CORE_CLOCK_TREE) eq "trunk" } {
+  balance_register_branches
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Buffer the test_mode net, which repair leaves alone under case analysis.
 # Its slew reached 2.7 ns at the clock muxes beside the camera pads.

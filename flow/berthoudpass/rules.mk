@@ -12,7 +12,7 @@ BERTHOUDPASS_RESULTS := $(BERTHOUDPASS_WORK)/results/ihp-sg13g2/berthoudpass/bas
 BERTHOUDPASS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(BERTHOUDPASS_FLOW)/config.mk) WORK_HOME=$(BERTHOUDPASS_WORK) \
 	NUM_CORES=$(THREADS) BERTHOUDPASS_RTL="$(abspath $(BERTHOUDPASS_RTL))" BP_CORE_VIEWS=$(abspath $(BP_CORE_DIR)) \
-	BP_CORE_FLOW_VIEWS=$(abspath $(BERTHOUDPASS_VIEWS)) \
+	BP_CORE_FLOW_VIEWS=$(abspath $(BERTHOUDPASS_VIEWS)) BP_CORE_CLOCK_TREE=$(BP_CORE_CLOCK_TREE) \
 	$(BERTHOUDPASS_FLOW_ARGS)
 BERTHOUDPASS_SDC := constraints/berthoudpass_func.sdc constraints/berthoudpass_shift.sdc
 BERTHOUDPASS_VIEWS := $(BERTHOUDPASS)/views
@@ -99,7 +99,7 @@ $(BERTHOUDPASS)/place.odb: $(BERTHOUDPASS)/stamps/place $(BERTHOUDPASS)/floorpla
 $(BERTHOUDPASS)/stamps/cts: $(BERTHOUDPASS)/stamps/place FORCE
 	$(call content_stamp,$< $(BERTHOUDPASS_FLOW)/config.mk $(BERTHOUDPASS_FLOW)/pre_cts.tcl $(BERTHOUDPASS_FLOW)/post_cts.tcl \
 		$(BERTHOUDPASS_FLOW)/clock_taps.tcl flow/common/clock_fanout.tcl $(BERTHOUDPASS_FLOW)/clock_leaf.tcl $(BERTHOUDPASS_FLOW)/forwarded_clock.tcl \
-		$(BERTHOUDPASS_FLOW)/shift_hold.tcl constraints/berthoudpass_shift.sdc flow/common/corner_spef.tcl)
+		$(BERTHOUDPASS_FLOW)/shift_hold.tcl constraints/berthoudpass_shift.sdc flow/common/corner_spef.tcl,clock tree $(BP_CORE_CLOCK_TREE))
 
 # The tree and the functional repair, then hold repair in shift mode in a session of its own
 $(BERTHOUDPASS)/cts.odb: $(BERTHOUDPASS)/stamps/cts $(BERTHOUDPASS)/place.odb
