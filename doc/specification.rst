@@ -596,6 +596,19 @@ net is split over two buffers once the tree is built. With estimated wires the
 latest register is clocked 2.52 ns after the partition's pin at the slow
 corner, against 2.76 ns with a buffer every 200 um (run r16).
 
+That tree spans the partition with one H-tree whose branches run up to 1 mm
+into the channels, and its SRAM tree's long wires cost 0.6 to 1.1 ns: routed,
+it reached the SRAM clock pins up to 3.11 ns after the pin at the slow corner
+(run r34). The flow can build a second tree instead (``BP_CORE_CLOCK_TREE =
+trunk``): a trunk of ``sg13g2_buf_16`` down the centre column from the pin, a
+buffer at each channel's level and at each channel's mouth, and 30 taps, one in
+the middle of each channel and four across the column in each band between
+channels. The tree builder builds a tree below each tap, the SRAM clock pins
+hang on the nearest leaf of their channel's tree, and early taps get
+``sg13g2_buf_8`` delay pads until their arrivals line up. Routed and extracted
+at the slow corner, it reached every register and SRAM clock pin 2.00 to 2.35
+ns after the pin (run r35).
+
 Each camera clock has its own tree inside its lane region, and the capture
 registers are fixed beside their data pads, well within 150 um. ``out_clk`` is
 driven by an ``sg13g2_inv_4`` on the same leaf of the ``core_clk`` tree as the

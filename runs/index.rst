@@ -466,6 +466,28 @@ the DRC count of the detailed router.
      - 0 router; DRC not run
      - 14,313
      - 301,651
+   * - r35
+     - 63a8551
+     - ``bp_core``
+     - column trunk clock tree, route, six route ECO rounds, GDS, full sign-off
+     - -0.085 (sign-off, slow)
+     - -0.178
+     - \+0.058 (sign-off, fast)
+     - 37
+     - 0 router, 0 sign-off shorts; DRC passes
+     - 59,015
+     - 906,438
+   * - r35
+     - 56131fc
+     - ``berthoudpass``
+     - clock tree with register branches balanced, route and GDS on r35's round-6 views, sign-off without DRC
+     - \+0.564 (sign-off, slow)
+     - 0.000
+     - \+0.089 (sign-off, fast)
+     - not reported
+     - 0 router; DRC not run
+     - not counted
+     - 302,160
 
 Records
 -------
@@ -503,6 +525,7 @@ Records
 - `r32 bp_core's fourth route ECO round, repaired on the extracted wires <r32_bp_core_extracted_repair.rst>`_
 - `r33 the top with strong buffers on bp_core's reset input <r33_top_reset_drive.rst>`_
 - `r34 bp_core's fifth route ECO round: the SRAM output buffered, two antenna diodes; bp_core signed off <r34_bp_core_fifth_eco.rst>`_
+- `r35 bp_core with the column trunk clock tree: core_clk spread met, bp_core 0.085 ns short <r35_bp_core_column_trunk.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.

@@ -26,7 +26,9 @@ row S3, from the output-drive report of run r30).
 
 ## Targets and results
 
-Figures come from run r34 (flow of commit f1771ab): `bp_core` after its
+Figures come from run r34 (flow of commit f1771ab), except where a row
+names run r35 (flow of commits 63a8551 and 56131fc with
+`BP_CORE_CLOCK_TREE=trunk BP_CORE_ROUTE_ECO=6`). Run r34: `bp_core` after its
 fifth route ECO round, rounds 1 to 3 being run r31's and round 4 run r32's,
 with its full sign-off, DRC included; the top built again on its views and
 signed off without DRC, then its DRC alone on its GDS with the fill of
@@ -40,7 +42,7 @@ on their sign-off data. The output bank figures come from `make sso`
 | --- | --- | --- | --- |
 | Core clock, setup | 100 MHz at 1.08 V, 125 C | met at each level in sign-off: top +0.607 ns, `bp_core` +0.028 ns at slow; flat +0.028 ns, inside `bp_core` (`make flat-timing`) | r34 |
 | Hold | slow and fast corners | met at both levels in sign-off: top +0.118 ns at fast, `bp_core` +0.116 ns at fast; flat +0.106 ns at fast in both modes | r34 |
-| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 4.084 ns and 1.176 ns at slow, 0.647 ns spread at fast (insertion 1.977 ns at fast met) | `make clock-report`, r34 |
+| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 4.084 ns and 1.176 ns at slow, 0.647 ns spread at fast (insertion 1.977 ns at fast met). With the clocking of run r35 (not the default, its `bp_core` not signed off): spread met, 0.362 ns at slow and 0.255 ns at fast; insertion 3.594 ns at slow, missed, and 1.661 ns at fast | `make clock-report`, r34 and r35 |
 | Port register skew (sign-off `clocks`) | at most 0.5 ns | met at both levels in sign-off | r34 |
 | Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | met: 1.131 ns widest (lane 2), insertion 1.650 to 1.932 ns at slow | `make lane-output-report`, r34 |
 | Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | met at both corners with the 16 mA pads: every pin settles at least 4.107 ns before and holds 3.849 ns after `out_clk` at slow, transitions up to 2.81 ns. With the whole south bank switching through 2 nH bond wires the outputs move by at most 0.13 ns (estimate) | `make lane-output-report`, r34; `make sso` |
@@ -97,8 +99,24 @@ Open:
   registers, balanced to `bp_core`'s view, mostly after 3.7 ns. Inside
   `bp_core` the SRAM pins hang on a separate macro tree whose long wires
   cost 0.6 to 1.1 ns, and the buffers that the route ECO gave far registers
-  stand at the register, behind about 0.8 ns of wire. The tree inside
-  `bp_core` has to be built again to meet the spread.
+  stand at the register, behind about 0.8 ns of wire.
+- The clocking of run r35 (`make BP_CORE_CLOCK_TREE=trunk
+  BP_CORE_ROUTE_ECO=6`, not the default) builds `bp_core`'s tree as a trunk
+  down the centre column with a tap in each channel and four in each band
+  of the column, the SRAM clock pins on the registers' leaves, and at the
+  top balances each region's ungated registers to those behind its clock
+  gates. Inside `bp_core` it reaches every sink 2.00 to 2.35 ns after the
+  pin (routed, slow). Flat from the pad (`make clock-report` on both
+  sign-off runs of run r35) the spread is met, 0.362 ns at slow and 0.255
+  ns at fast, and insertion is 1.661 ns at fast but 3.594 ns at slow,
+  0.094 ns over. Its `bp_core` is not signed off: after six route ECO
+  rounds its full sign-off passes every check but setup, which misses by
+  0.085 ns at slow on six endpoints captured in `u_release`, at the foot of
+  the column, whose taps come about 0.4 ns before the bands that launch the
+  crossbar's read-return chain. Its top passes every check but the level
+  check (which reads that run) and the `tool:` row; the chip's DRC was not
+  run on it. Until its `bp_core` is signed off, the flow's default stays the
+  stock tree of run r34, whose `bp_core` is signed off.
 - The top's routing check counts the 97 ports, whose pins are their bond pads
   on TopMetal2, as nets above Metal5 (a `tool:` row in `signoff/pending`,
   tried again with signoff 1.6d on run r34); the project's own check of the
@@ -138,6 +156,7 @@ counting the steps that passed and failed, in about 15 minutes on 15 cores.
 | `make bp_core-grt` | `bp_core` through its clock tree, global route and antenna repair (`make bp_core-grt-report`: its slack and size) |
 | `make bp_core-route-start`, `make bp_core-route` | `bp_core`'s first seven detailed-route passes, then the router's later passes in rounds of four, each a session of its own (`route_round.tcl`), antenna repair and fill cells |
 | `make bp_core-route-eco` to `make bp_core-route-eco5` | a round of timing ECO on `bp_core`'s routed database: clock buffers for the SRAMs and far registers, repair on extracted parasitics scaled to each corner as sign-off scales them, the changes carried into the routed database, guides from a global route of the whole design, detailed routing, a round of later passes, antenna repair and fill (`BP_CORE_ROUTE_ECO` = 0 to 5 rounds before the final stage, 5 by default; rounds 1 to 4 also route again the nets that the stage before left in violation; round 4 repairs on the extracted wires alone; round 5 only buffers the SRAM outputs over their capacitance limit and puts antenna diodes on two named nets) |
+| `make BP_CORE_CLOCK_TREE=trunk BP_CORE_ROUTE_ECO=6 ...` | the clocking of run r35: `bp_core`'s tree as a trunk down the centre column with 30 taps (`clock_trunk.tcl`), the top's register branches balanced to its clock gates, and a sixth route ECO round that repairs setup on the extracted wires alone |
 | `make berthoudpass-gds` | the top to a filled GDS with seal ring (`BP_CORE_DIR` names `bp_core`'s views) |
 | `make signoff` | both levels to GDS, both sign-off runs, and the project's own simulations and reports |
 | `make reports` | constraint check, lanes and output window, flat timing, `core_clk` tree, IR drop, routed signal layers, antennas across `bp_core`'s edge (`make antenna-strict`: the chip's GDS against the kit's antenna deck with a diode counted only at the layers that join it) |
