@@ -231,6 +231,12 @@ west) were the chip's earliest sinks, 2.36 ns flat at slow against 3.07 to
 east branches (2.758 and 2.618 ns to 3.677 and 3.636 ns on its estimates)
 and one ahead of the north branch.
 
+The build on round 5's views (without the branch balancing) also failed
+sign-off's antenna check on one top net, ``net2779`` on Metal4 at
+``u_clk_rst/fanout2777/A``, ratio 220.83 against 200, which the top's own
+antenna repair had let through; the build on round 6's views passed it.
+That repair is not seen to catch every net.
+
 On round 6's views, ``signoff run signoff/berthoudpass.toml`` with every
 check but DRC: 26 checks pass; ``levels`` fails, since ``bp_core``'s run
 failed, and routing's ``top_layer`` stays open on its ``tool:`` row. Setup
