@@ -124,6 +124,10 @@ Open:
 - The output-window report judges 50% crossings only: timed with 4 mA pads
   it passes with transitions of 10.6 ns, longer than the period. The swing is
   judged by the output bank simulation (`make sso`), not by the report.
+- One run of `make ci` on commit 748648e failed its bench step: sign-off's
+  mutant bench could not start a test script ("Text file busy" from
+  `prlimit`). The run again on the same commit passed all 7 steps. The race
+  is inside the sign-off command, so a CI run can fail this way now and then.
 - The chip's Metal1 and Metal2 fill lies 0.42 um from drawn metal at the top
   and is not in the top's extracted parasitics; the top's timing has not been
   checked with it.
