@@ -35,7 +35,7 @@ of the plan but has not been produced yet.
      - serious
      - The frame logic has no synchronizer. It is held in reset while
        ``spi_cs_n`` is high or ``rst_n`` is low and released by ``spi_cs_n``
-       falling. Recovery and removal are timed against ``spi_sclk``.
+       falling or by the end of the core reset, whichever comes later. Recovery and removal are timed against ``spi_sclk``.
      - Bench runs ``spi`` and ``resets`` (first frame after ``rst_n``, access
        in the first core cycle after each reset ends)
      - Fixed, runs pass
@@ -184,8 +184,9 @@ of the plan but has not been produced yet.
        seven-row orphan limit frees any of them, after which every new row is
        refused.
      - serious
-     - Row numbers are compared modulo ``FRAME_ROWS``. When the waiting rows of
-       a camera fill its quota, all of them are freed as orphans.
+     - Row ages follow ``FRAME_ROWS`` (interface specification, section
+       Pairing). When the waiting rows of a camera fill its quota, all of them
+       are freed as orphans.
      - Bench run ``frame_wrap``. Reference model tests
      - Fixed, runs pass
    * - S2

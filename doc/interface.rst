@@ -169,14 +169,19 @@ counted as such, and none of its pixels reach the output.
 
 A start code that arrives while a row is open closes that row as bad and opens a
 new row. A good row ends on the 1,286th word after its header, the last word of
-its end code. A row that has received 1,286 words after its header without a
-complete end code is closed as bad at that word, and the lane waits for the next
-start code.
-Words outside a row are ignored.
+its end code. A row closes at its end code, at a start code, or as bad by its
+1,286th word at the latest, and the word that closes it can begin the next start
+code. A bad row is counted, and its slot freed, when it closes, or at its header
+when its row number is out of range. After a row that closes without a start
+code, the lane waits for the next start code. Words outside a row are ignored.
+
+A row is committed after four more rising edges of ``cam_pclkN``, so keep the
+pixel clock running after a row.
 
 Rows of one camera alternate between exposures with a fixed offset: the short
 row ``r`` arrives after the long rows ``r+1`` to ``r+6``. Either exposure may
-come first, and the offset may be anything from 0 to 6 rows. Row numbers count
+come first, and the offset may be anything from 0 to 6 rows. ``FRAME_ROWS``
+must be at least twice the offset plus two. Row numbers count
 from 0 to ``FRAME_ROWS - 1`` and then start again at 0 with the next frame.
 
 Storage
@@ -210,8 +215,9 @@ committed, and the following steps are taken in this order.
    when ``FRAME_ROWS`` does not match the camera, and it keeps the camera from
    being locked out.
 
-Row ``a`` is older than row ``b`` when ``(b - a) mod FRAME_ROWS`` lies between 1
-and ``FRAME_ROWS / 2``, rounded down. Rows of one frame are therefore matched
+With ``F`` the frame height and ``H = F / 2`` rounded down, row ``a`` is older
+than row ``b`` when ``a < b`` and ``b - a <= H``, or when ``a > b`` and
+``a - b >= F - H``. Rows of one frame are therefore matched
 across the frame boundary (row 0 counts as newer than rows 718 and 719 of a
 720-row frame). A bad row takes no part in pairing, and its slot is freed.
 
@@ -277,12 +283,14 @@ clocks with ``spi_cs_n`` low, most significant bit first.
    * - 15:0
      - Write data, or read data on ``spi_miso``
 
-A read returns the register as it stood when bit 24 was received. A write takes
+A read returns the register as it stood one to four ``core_clk`` cycles after
+bit 24 was received: the request crosses into ``core_clk`` through a two-stage
+synchronizer, and the read register loads one edge later. A write takes
 effect in the core within 8 ``core_clk`` cycles after the 32nd rising edge of
 ``spi_sclk``, even if ``spi_cs_n`` rises right after that edge. A frame that
 ends before its 32nd edge is ignored. Frames may follow each other with
-``spi_cs_n`` high for at least 100 ns. An access that arrives while the core is
-in reset is ignored, and a read then returns zero. Reserved bits read as zero,
+``spi_cs_n`` high for at least 100 ns. A frame that ends while the core is in
+reset is ignored, and a read then returns zero. Reserved bits read as zero,
 and writes to read-only registers and to unused addresses are ignored.
 
 Registers
@@ -310,7 +318,7 @@ Registers
      - ``FRAME_ROWS``
      - RW
      - ``0800``
-     - bits 11:0 rows per frame, 2 to 2,048. Other values act as 2,048. Each lane reads it in its own pixel-clock domain at every header, so change it only while no camera sends a row or while the lanes are held by ``LANE_RESET``
+     - bits 11:0 rows per frame, 2 to 2,048. Other values act as 2,048 and read back as written. Each lane reads it in its own pixel-clock domain at every header, so change it only while no camera sends a row or while the lanes are held by ``LANE_RESET``
    * - ``03``
      - ``LATENCY_MAX``
      - RO, write clears
@@ -352,7 +360,8 @@ Registers
      - ``0000``
      - rows of camera N freed as orphans by pairing rules 1, 3 and 4 (rows freed by a lane reset are not counted)
 
-Counters are 16 bits and saturate at ``FFFF``.
+Counters are 16 bits and saturate at ``FFFF``. A write of any value clears a
+register marked write clears.
 
 Resets
 ------
@@ -364,18 +373,20 @@ Resets
      - What it resets
      - What keeps running
    * - ``rst_n`` low
-     - Everything. The registers return to their reset values, the pool is emptied and the outputs go low
+     - Everything. The registers return to their reset values, the pool is emptied and the outputs go low, except ``out_clk``, which keeps running, and ``scan_out``
      - Nothing
    * - ``LANE_RESET`` bit N set
-     - Lane N's pixel-clock logic and both sides of its FIFO. Write port N drops its open row and frees its slot. Every waiting row of camera N is freed before lane N can commit its first row after the bit is cleared. Tuples of camera N already in the release queue are sent
+     - Lane N's pixel-clock logic and both sides of its FIFO. Write port N drops its open row and frees its slot. Every waiting row of camera N is freed before lane N can commit its first row after the bit is cleared. Tuples of camera N already in the release queue are sent. A row cut off before it closes is not counted, unless its header was out of range
      - The other lanes, the release queue, the output and the registers
    * - ``spi_cs_n`` high
      - The SPI frame logic (bit counter, shift register)
      - A write that has completed its 32nd edge, and everything else
 
 ``rst_n`` is released into each clock domain through a synchronizer. After
-``rst_n`` rises, the core accepts an SPI access whose 32nd edge comes at least
-four ``core_clk`` cycles later, and a lane accepts a start code that begins on
+``rst_n`` rises, the core accepts an SPI frame whose first ``spi_sclk`` edge
+comes at least four ``core_clk`` cycles later. A frame with an earlier edge is
+either taken whole or ignored, and ``spi_miso`` carries no defined value during
+it. A lane accepts a start code that begins on
 the fourth ``cam_pclkN`` rising edge after ``rst_n`` rises. After
 ``LANE_RESET`` bit N is cleared, lane N accepts a start code that begins on the
 fourth rising edge of ``cam_pclkN`` after the SPI write's 32nd edge plus 8

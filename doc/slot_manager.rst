@@ -229,8 +229,7 @@ the frame height and ``H`` half of it rounded down:
 - ``a < b`` and ``b - a <= H``
 - ``a > b`` and ``a - b >= F - H``
 
-For rows below ``F`` this is the rule of the interface specification, in
-which ``(b - a) mod F`` lies between 1 and ``H``. ``F`` is ``FRAME_ROWS`` when
+This is the rule of the interface specification (section Pairing). ``F`` is ``FRAME_ROWS`` when
 it lies between 2 and 2,048, and 2,048 otherwise. ``H`` and ``F - H`` are
 registered from ``FRAME_ROWS``, so a change takes effect one cycle later. The
 order and both 11-bit differences are formed in parallel, so the comparison is

@@ -401,7 +401,8 @@ of the old frame is left when the first new row commits.
 The SPI frame logic has no synchronizer, because ``spi_sclk`` runs only inside
 a frame and a synchronizer would swallow its first edges. The frame logic is
 reset asynchronously while ``spi_cs_n`` is high or ``rst_n`` is low, and is
-released by the falling edge of ``spi_cs_n`` before the first clock edge. Its
+released by the falling edge of ``spi_cs_n`` or by the end of the core reset,
+whichever comes later. Its
 recovery and removal are timed against ``spi_sclk``. On the 32nd edge the
 command, address and data are copied into a holding register that ``spi_cs_n``
 does not reset, and a toggle flag passes the access to the ``core_clk`` domain.
