@@ -66,8 +66,13 @@ module bp_clk_rst (
     );
   end
 
-  // Release the SPI frame logic with spi_cs_n alone. spi_sclk stays low for
-  // the 40 ns setup of spi_cs_n, which covers recovery without a synchronizer.
+  // Hold the SPI frame logic in reset while spi_cs_n is high or the core is
+  // in reset, and release it on spi_cs_n falling or at the end of the core
+  // reset, whichever comes later. spi_sclk stays low for the 40 ns setup of
+  // spi_cs_n, which covers recovery from spi_cs_n without a synchronizer. The
+  // core reset ends at the second core_clk edge after rst_n rises, before the
+  // first spi_sclk edge of any frame that the core accepts (that edge comes
+  // at least four core_clk cycles after rst_n rises).
   assign frame_active = core_rst_n & ~spi_cs_n;
 
   sg13g2_mux2_1 u_frame_bypass (

@@ -87,7 +87,8 @@ reason = "read data is loaded a few core cycles after bit 7 of a frame and shift
 [[crossing]]
 scheme = "other"
 from = ["spi_cs_n", "u_clk_rst.u_core_reset.u_stage_2"]
-reason = "the SPI frame logic has no synchronizer: spi_cs_n and the core reset hold it in reset between frames, and it leaves reset on spi_cs_n falling 40 ns ahead of the first spi_sclk edge"
+to = ["u_spi.bit_count", "u_spi.shift_in", "u_spi.shift_out", "u_spi.spi_miso"]
+reason = "the SPI frame logic has no synchronizer: spi_cs_n and the core reset hold it in reset between frames, and it leaves reset on spi_cs_n falling or at the end of the core reset, whichever comes later. spi_cs_n falls 40 ns ahead of the first spi_sclk edge of a frame, and the core reset ends at the second core_clk edge after rst_n rises, while the interface accepts a frame whose first spi_sclk edge comes at least four core_clk cycles after rst_n rises; so both come before the first edge of an accepted frame"
 
 [[crossing]]
 scheme = "other"
