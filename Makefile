@@ -18,6 +18,7 @@ help:
 	@echo "  make bp_core-abstract   LEF and Liberty of the placed partition"
 	@echo "  make bp_core-picture    PNG of the placed partition"
 	@echo "  make bp_core-final-picture  PNG of the final partition"
+	@echo "  make bp_core-fill-timing    timing of the final partition on its parasitics with fill"
 	@echo "  make bp_core-congestion global route and congestion map of the placed partition"
 	@echo "  make model              protocol models"
 	@echo "  make test               Python tests"
@@ -57,4 +58,4 @@ berthoudpass-signoff: bp_core-views
 # Both levels from a clean checkout to GDS, their sign-off runs, and the project's own simulations and reports.
 # Every step runs even when an earlier one fails, and the count comes last.
 signoff:
-	bash scripts/ci.sh bp_core-signoff berthoudpass-signoff reports fourstate scan-sim sso
+	bash scripts/ci.sh bp_core-signoff bp_core-fill-timing bp_core-fill-timing-fails berthoudpass-signoff reports fourstate scan-sim sso

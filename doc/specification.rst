@@ -1050,10 +1050,13 @@ input.
      - Utilization, aspect, keep-out and pin sides by the floorplan check, and
        the IR drop of both levels added per rail
 
-The routed views are the ones that the sign-off runs write, that is
-``build/signoff/NAME/layout/final.v`` and
-``build/signoff/NAME/parasitics/CORNER.spef`` for each level, and the top's
-``build/berthoudpass/final.odb``. A report whose input is missing fails and
+The routed views are the netlists that the sign-off runs write,
+``build/signoff/NAME/layout/final.v``, the top's
+``build/berthoudpass/final.odb``, and each level's parasitics with its metal
+fill (see Metal fill and parasitics below), scaled for each corner as sign-off
+scales its own extraction. ``REPORTS_PARASITICS=signoff`` reads sign-off's
+``build/signoff/NAME/parasitics/CORNER.spef`` instead, which leave the fill
+out. A report whose input is missing fails and
 names the target that builds the input. The reports never build a stage of the
 flow, because a prerequisite on a database would let make rerun the flow. They
 run on every call and read what is in ``build/``. With ``REPORTS_VIEWS=place``
@@ -1062,6 +1065,32 @@ or ``REPORTS_VIEWS=cts`` the reports read the databases of that stage
 placement. That exercises the scripts before routing, and its figures judge
 nothing. Each session uses one thread, so ``make -j2 reports`` runs two at a
 time, and a session that runs past ``REPORT_TIMEOUT`` (3,600 s) fails.
+
+Metal fill and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bp_core`` draws its own metal fill on Metal1 to TopMetal1 after its last
+route ECO round, by the platform's fill rules (``flow/bp_core/fill.tcl``). The
+fill keeps off the partition's edge and off the SRAMs on Metal1 to Metal4 by
+the larger of each layer's fill-to-fill and fill-to-metal spacings, since the
+top's wires and the chip's fill lie outside the edge and the SRAMs draw those
+layers themselves. The chip's fill keeps off ``bp_core`` on those layers and
+fills TopMetal2 over it, where the top's supply straps also run. The top's
+metal fill is drawn into the chip's GDS alone.
+
+The extraction that the flow and sign-off run leaves fill out: it extracts
+signal nets against the wires of supply nets and ignores fill objects. The
+parasitics with fill are therefore extracted by the flow's own session
+(``flow/common/fill_parasitics.tcl``), which puts the fill on a grounded net
+first. ``bp_core``'s are extracted with its own fill and a grounded TopMetal2
+sheet over the whole partition, which bounds what the top draws on that layer;
+they give ``bp_core``'s routed timing views, which the top is built and signed
+off with. The top's are extracted with the fill that the chip's GDS holds
+outside ``bp_core``. Floating fill taken as grounded gives each wire at least
+the capacitance that the fill gives it. The Activ and GatPoly fill lies below
+Metal1, where the extraction rules have no layer, and is not in the parasitics.
+Sign-off's timing of each level reads its own extraction, without the fill;
+the routed reports above read the parasitics with fill.
 
 Definitions
 ~~~~~~~~~~~

@@ -74,13 +74,28 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 REPORTS_VIEWS ?= routed
 CORNER_NAME_slow := slow_1p08V_125C
 CORNER_NAME_fast := fast_1p32V_m40C
+#
+# On the routed views the parasitics are those with fill (REPORTS_PARASITICS=fill): each level's nominal
+# extraction with its fill (bp_core's final.spef, the top's final_fill.spef; fill_parasitics.tcl), scaled for each
+# corner as sign-off scales its own. Sign-off's extraction leaves the fill out; REPORTS_PARASITICS=signoff reads
+# its SPEF files instead, for comparison.
+REPORTS_PARASITICS ?= fill
+FILL_SPEF_bp_core := $(BUILD)/bp_core/final.spef
+FILL_SPEF_berthoudpass := $(BUILD)/berthoudpass/final_fill.spef
 ifeq ($(REPORTS_VIEWS),routed)
 TOP_DB := $(BUILD)/berthoudpass/final.odb
 NETLIST_bp_core := $(SIGNOFF_OUT)/bp_core/layout/final.v
 NETLIST_berthoudpass := $(SIGNOFF_OUT)/berthoudpass/layout/final.v
+ifeq ($(REPORTS_PARASITICS),fill)
+spef = $(REPORTS)/fill_parasitics/$(1)/$(CORNER_NAME_$(2)).spef
+ESTIMATES := $(foreach level,bp_core berthoudpass,$(foreach corner,slow fast,$(call spef,$(level),$(corner))))
+else ifeq ($(REPORTS_PARASITICS),signoff)
 spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(CORNER_NAME_$(2)).spef
-top_parasitics = $(call spef,berthoudpass,$(1))
 ESTIMATES :=
+else
+$(error REPORTS_PARASITICS is fill or signoff, not $(REPORTS_PARASITICS))
+endif
+top_parasitics = $(call spef,berthoudpass,$(1))
 else
 STAGE_VIEWS := $(REPORTS)/$(REPORTS_VIEWS)
 TOP_DB := $(BUILD)/berthoudpass/$(REPORTS_VIEWS).odb
@@ -93,6 +108,16 @@ endif
 
 # Every report reruns on each call and reads what the flow left in build/, because a prerequisite on a database
 # or view would let make rebuild the flow's stages from here.
+
+# A level's parasitics with fill, scaled for a corner as sign-off scales its extraction (corner_spef.tcl)
+define fill_spef_rule
+$(REPORTS)/fill_parasitics/$(1)/$(CORNER_NAME_$(2)).spef: FORCE
+	$$(call require,$(FILL_SPEF_$(1)),$(1)'s final parasitics with fill)
+	@mkdir -p $$(@D)
+	tclsh flow/common/scale_spef.tcl $(FILL_SPEF_$(1)) $(2) $$@
+	@echo "$$@: $(FILL_SPEF_$(1)) scaled for $(2)"
+endef
+$(foreach level,bp_core berthoudpass,$(foreach corner,slow fast,$(eval $(call fill_spef_rule,$(level),$(corner)))))
 
 # Netlist and estimated parasitics of each level at the stage that REPORTS_VIEWS names
 $(STAGE_VIEWS)/%.v $(STAGE_VIEWS)/%.spef &: FORCE

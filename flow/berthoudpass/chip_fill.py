@@ -33,9 +33,7 @@ ACTIV_FILLER = (1, 22)
 GATPOLY_FILLER = (5, 22)
 EDGE_SEAL = (39, 0)
 METAL_NOFILL = [(8, 23), (10, 23), (30, 23), (50, 23), (67, 23), (126, 23), (134, 23)]
-SRAM_NOFILL = [(8, 23), (10, 23), (30, 23), (50, 23)]
-SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-SRAMS = 10
+CORE_NOFILL = [(8, 23), (10, 23), (30, 23), (50, 23), (67, 23), (126, 23)]
 
 print(f"chip_fill: reading {in_gds}", flush=True)
 layout = pya.Layout()
@@ -155,10 +153,9 @@ print(f"chip_fill: activ_fill {squares} squares, {squares * ACTIV_SQUARE ** 2 / 
 if squares == 0:
     raise RuntimeError("chip_fill: no fill placed")
 
-# Mark the keep-out, the pad ring cells and the SRAMs' Metal1 to Metal4 as closed to metal fill. The keep-out is
-# held for the blocks inherited from the previous part; the SRAMs draw those layers themselves. The rest of
-# bp_core takes the kit's metal fill in the chip's top cell, clear of its wires: bp_core's own layout has no
-# fill, and run r30's chip DRC found 25 windows of 800 um over it under Metal5's 25% (M5Fil.h).
+# Mark the keep-out and the pad ring cells as closed to metal fill, and bp_core on Metal1 to TopMetal1. The
+# keep-out is held for the blocks inherited from the previous part. bp_core draws its own fill on those layers,
+# and its parasitics hold that fill; TopMetal2 over it is the top's, and takes the kit's fill here.
 closed = pya.Region()
 for kind in ("pad", "keepout"):
     for box in boxes[kind]:
@@ -166,16 +163,13 @@ for kind in ("pad", "keepout"):
 closed.merge()
 for layer in METAL_NOFILL:
     chip.shapes(layout.layer(*layer)).insert(closed)
-srams = pya.Region()
-for instance in chip.begin_instances_rec():
-    if instance.inst_cell().name == SRAM:
-        srams.insert(instance.inst_cell().bbox().transformed(instance.trans() * instance.inst_trans()))
-if srams.count() != SRAMS:
-    raise RuntimeError(f"chip_fill: {srams.count()} SRAMs found in the layout, {SRAMS} expected")
-srams.merge()
-for layer in SRAM_NOFILL:
-    chip.shapes(layout.layer(*layer)).insert(srams)
-print(f"chip_fill: {SRAMS} SRAMs closed to fill on Metal1 to Metal4", flush=True)
+core = pya.Region()
+for box in boxes["macro"]:
+    core.insert(box)
+core.merge()
+for layer in CORE_NOFILL:
+    chip.shapes(layout.layer(*layer)).insert(core)
+print(f"chip_fill: bp_core closed to the chip's fill on Metal1 to TopMetal1", flush=True)
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False

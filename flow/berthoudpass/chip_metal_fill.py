@@ -34,7 +34,7 @@ def to_dbu(value):
     return round(value / dbu)
 
 
-# Keep bp_core to the kit's fill alone, since its timing was closed without fill
+# Keep off bp_core, which draws its own fill on Metal1 to TopMetal1
 macros = pya.Region()
 with open(areas) as source:
     scale = 1.0

@@ -215,8 +215,24 @@ $(BERTHOUDPASS)/final.gds: $(BERTHOUDPASS)/final.odb $(BERTHOUDPASS_FLOW)/chip_g
 		-rd no_activ -rd output_file=$(abspath $@) $(BERTHOUDPASS_GDS)/metal_filled.gds)
 	@test -s $@ || { echo "$@: not written"; exit 1; }
 
-# The GDS and every view that the top's sign-off reads
-berthoudpass-gds: $(BERTHOUDPASS)/final.gds $(BERTHOUDPASS_VIEWS)/bp_core_flow_typ.lib
+# The top's parasitics with the chip's fill as the GDS draws it outside bp_core (bp_core's own fill is in its
+# parasitics), taken as grounded neighbours (fill_parasitics.tcl); nominal, as the flow extracts
+$(BERTHOUDPASS)/final_fill.spef: $(BERTHOUDPASS)/final.gds flow/common/gds_fill_boxes.py flow/common/fill_parasitics.tcl
+	@awk '/^dbu/ { units = $$2 } /^macro/ { printf "%.3f %.3f %.3f %.3f\n", $$2 / units, $$3 / units, $$4 / units, $$5 / units; n++ } \
+		END { if (n != 1 || !units) exit 1 }' $(BERTHOUDPASS_GDS)/fill_areas.txt > $(BERTHOUDPASS_GDS)/core_box.txt \
+		|| { echo "$(BERTHOUDPASS_GDS)/fill_areas.txt: not one bp_core box with its units"; exit 1; }
+	@echo "top fill: bp_core's box $$(cat $(BERTHOUDPASS_GDS)/core_box.txt) um left out"
+	$(call timed,berthoudpass-fill-boxes,$(BERTHOUDPASS),klayout -zz -r flow/common/gds_fill_boxes.py -rd in_gds=$(abspath $<) \
+		-rd cell=berthoudpass -rd dbu_per_um=$$(awk '/^dbu/ { print $$2 }' $(BERTHOUDPASS_GDS)/fill_areas.txt) \
+		-rd exclude="$$(cat $(BERTHOUDPASS_GDS)/core_box.txt)" -rd out=$(abspath $(BERTHOUDPASS_GDS))/fill_boxes.txt)
+	@grep "^gds_fill_boxes" $(BERTHOUDPASS)/logs/berthoudpass-fill-boxes.log
+	$(call timed,berthoudpass-fill-parasitics,$(BERTHOUDPASS),DB=$(abspath $(BERTHOUDPASS))/final.odb \
+		FILL_BOXES=$(abspath $(BERTHOUDPASS_GDS))/fill_boxes.txt RCX_RULES=$(RCX_RULES_FILE) OUT=$(abspath $@) \
+		$(OPENROAD) -threads $(THREADS) -exit flow/common/fill_parasitics.tcl)
+	@grep "^fill_parasitics" $(BERTHOUDPASS)/logs/berthoudpass-fill-parasitics.log
+
+# The GDS and every view that the top's sign-off reads, and the top's parasitics with fill for the reports
+berthoudpass-gds: $(BERTHOUDPASS)/final.gds $(BERTHOUDPASS_VIEWS)/bp_core_flow_typ.lib $(BERTHOUDPASS)/final_fill.spef
 
 # DRC of every supply pad abutting every pad type, which gives pad_ring.tcl its clashing pairs
 berthoudpass-pad-pairs:

@@ -31,10 +31,23 @@ proc report_eco_slack { label } {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
-# Extract the routed wires
+# Extract the routed wires. With ROUTE_ECO_FILL_RULES (fill_rules.py's copy of the platform's rules), the session
+# first draws the metal fill that the finishing step draws (fill_lib::fill_partition) and extracts with it as
+# grounded neighbours (fill_lib::ground), since the extraction leaves fill objects out; the fill goes again before
+# anything is written.
 set spef $::env(RESULTS_DIR)/5_route_eco_before.spef
+set fill_net ""
+if {[info exists ::env(ROUTE_ECO_FILL_RULES)] && $::env(ROUTE_ECO_FILL_RULES) ne ""} {
+  source [file dirname [info script]]/../common/fill_lib.tcl
+  fill_lib::fill_partition $::env(ROUTE_ECO_FILL_RULES)
+  set fill_net [fill_lib::ground]
+}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
+if {$fill_net ne ""} {
+  odb::dbNet_destroy $fill_net
+  puts "route eco: extracted with the fill, which is taken off again"
+}
 read_corner_spefs $spef
 report_eco_slack before
 report_checks -path_delay max -format end -group_path_count 10

@@ -124,7 +124,7 @@ bp_core-clean:
 	rm -rf $(BP_CORE)/orfs $(BP_CORE)/stamps $(BP_CORE)/*.odb $(BP_CORE)/synth.v
 
 # Clock tree, with setup and hold repair against the propagated clock
-.PHONY: bp_core-cts bp_core-grt bp_core-route-start bp_core-route bp_core-route-eco bp_core-route-eco2 bp_core-route-eco3 bp_core-route-eco4 bp_core-route-eco5 bp_core-route-eco6 bp_core-final bp_core-views
+.PHONY: bp_core-cts bp_core-grt bp_core-route-start bp_core-route bp_core-route-eco bp_core-route-eco2 bp_core-route-eco3 bp_core-route-eco4 bp_core-route-eco5 bp_core-route-eco6 bp_core-route-eco7 bp_core-final bp_core-views
 bp_core-cts: $(BP_CORE)/cts.odb
 bp_core-grt: $(BP_CORE)/grt.odb
 bp_core-route-start: $(BP_CORE)/route_start.odb
@@ -135,6 +135,7 @@ bp_core-route-eco3: $(BP_CORE)/route_eco3.odb
 bp_core-route-eco4: $(BP_CORE)/route_eco4.odb
 bp_core-route-eco5: $(BP_CORE)/route_eco5.odb
 bp_core-route-eco6: $(BP_CORE)/route_eco6.odb
+bp_core-route-eco7: $(BP_CORE)/route_eco7.odb
 bp_core-final: $(BP_CORE)/final.odb $(BP_CORE)/final.gds
 bp_core-views: $(BP_CORE)/final/bp_core.lef $(BP_CORE)/final/bp_core_slow.lib $(BP_CORE)/final/bp_core_fast.lib \
 	$(BP_CORE)/final/bp_core_typ.lib
@@ -291,22 +292,50 @@ $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco5.odb,$(BP_CORE)/route_eco4.o
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco6.odb,$(BP_CORE)/route_eco5.odb,6,ROUTE_ECO_EXTRACTED_FIX=1 \
 	ROUTE_ECO_REPAIR=0))
 
+# The platform's metal fill rules without TopMetal2, which is the top's (run-time copy)
+BP_CORE_FILL_RULES := $(BP_CORE)/fill_rules.json
+$(BP_CORE_FILL_RULES): flow/common/fill_rules.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/common/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $@ TopMetal2
+
+# A seventh round repairs setup on the extracted wires alone, as round 6 does, but extracts with the metal fill
+# that the finishing step draws (route_eco_repair.tcl, ROUTE_ECO_FILL_RULES), from round 5's database: round 5 was
+# repaired on wires extracted without fill.
+$(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco7.odb,$(BP_CORE)/route_eco5.odb,7,ROUTE_ECO_EXTRACTED_FIX=1 \
+	ROUTE_ECO_REPAIR=0 ROUTE_ECO_FILL_RULES=$(abspath $(BP_CORE_FILL_RULES))))
+$(BP_CORE)/route_eco7.odb: $(BP_CORE_FILL_RULES) flow/common/fill_lib.tcl
+
 # Extraction, final reports and the GDS with the SRAMs merged
-# BP_CORE_ROUTE_ECO is the number of ECO rounds on the routed database, 0 to 6; run r32 was built after four, run
-# r34 after five (run r31 after three, run r30 after two; runs r22 and r24, from another global route, after three
-# and four)
+# BP_CORE_ROUTE_ECO is the number of the last ECO round on the routed database, 0 to 7 (round 7 follows round 5);
+# run r32 was built after four, run r34 after five (run r31 after three, run r30 after two; runs r22 and r24, from
+# another global route, after three and four)
 BP_CORE_ROUTE_ECO ?= 5
-BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3 route_eco4 route_eco5 route_eco6).odb
+BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3 route_eco4 route_eco5 route_eco6 route_eco7).odb
 ifeq ($(BP_CORE_ROUTE_ECO),0)
 BP_CORE_ROUTED := $(BP_CORE)/route.odb
 endif
-$(BP_CORE)/final.odb $(BP_CORE)/final.gds &: $(BP_CORE_ROUTED)
+#
+# bp_core takes its metal fill here, on Metal1 to TopMetal1, by the platform's rules (fill.tcl), so that its
+# database, its GDS and its parasitics hold the fill that the chip is made with; the chip's fill keeps off it on
+# those layers. TopMetal2 is the top's: its supply straps and fill run over bp_core. The flow's extraction leaves
+# fill out (fill_parasitics.tcl says why), so final.spef comes from fill_parasitics.tcl, with the fill as grounded
+# neighbours and a grounded TopMetal2 sheet over the whole partition standing in for what the top draws there;
+# final_no_fill.spef is the flow's own extraction, kept for comparison.
+$(BP_CORE)/final.odb $(BP_CORE)/final.gds &: $(BP_CORE_ROUTED) $(BP_CORE_FILL_RULES) $(BP_CORE_FLOW)/fill.tcl \
+		flow/common/fill_lib.tcl flow/common/fill_parasitics.tcl
 	cp $(BP_CORE_ROUTED) $(BP_CORE_RESULTS)/5_route.odb
-	$(call timed,bp_core-finish,$(BP_CORE),$(BP_CORE_ORFS) do-finish do-gds)
+	$(call timed,bp_core-finish-copy,$(BP_CORE),$(BP_CORE_ORFS) do-6_1_fill do-6_1_fill.sdc USE_FILL=0)
+	$(call timed,bp_core-fill,$(BP_CORE),DB=$(BP_CORE_RESULTS)/6_1_fill.odb FILL_RULES=$(abspath $(BP_CORE_FILL_RULES)) \
+		$(OPENROAD) -threads $(THREADS) -exit $(BP_CORE_FLOW)/fill.tcl)
+	@grep "^fill" $(BP_CORE)/logs/bp_core-fill.log
+	$(call timed,bp_core-finish,$(BP_CORE),$(BP_CORE_ORFS) do-6_final.sdc do-6_report elapsed do-gds)
+	cp $(BP_CORE_RESULTS)/6_final.v $(BP_CORE)/final.v
+	cp $(BP_CORE_RESULTS)/6_final.spef $(BP_CORE)/final_no_fill.spef
+	$(call timed,bp_core-fill-parasitics,$(BP_CORE),DB=$(BP_CORE_RESULTS)/6_final.odb DB_FILL=1 SHEET_OVER_DIE=TopMetal2 \
+		RCX_RULES=$(RCX_RULES_FILE) OUT=$(abspath $(BP_CORE))/final.spef $(OPENROAD) -threads $(THREADS) -exit flow/common/fill_parasitics.tcl)
+	@grep "^fill_parasitics" $(BP_CORE)/logs/bp_core-fill-parasitics.log
 	cp $(BP_CORE_RESULTS)/6_final.odb $(BP_CORE)/final.odb
 	cp $(BP_CORE_RESULTS)/6_final.gds $(BP_CORE)/final.gds
-	cp $(BP_CORE_RESULTS)/6_final.v $(BP_CORE)/final.v
-	cp $(BP_CORE_RESULTS)/6_final.spef $(BP_CORE)/final.spef
 
 # Routed views for the top, one corner a session, from the extracted wires, in a folder that the top
 # reads as its BP_CORE_DIR
@@ -322,3 +351,34 @@ $(BP_CORE_FINAL)/bp_core.lef $(BP_CORE_FINAL)/bp_core_slow.lib $(BP_CORE_FINAL)/
 	$(call BP_CORE_VIEW_SESSION,fast)
 	$(call BP_CORE_VIEW_SESSION,typ)
 	cp $(BP_CORE)/place.odb $(BP_CORE)/final.gds $(BP_CORE_FINAL)/
+
+# Timing and electrical checks of the final partition on its parasitics with fill (fill_timing.tcl), since
+# sign-off's own extraction leaves the fill out; each mode and corner in a session of its own. It rereads what the
+# flow left in build/ and builds nothing. bp_core-fill-timing-fails runs it at slow in func mode with every
+# capacitance of those parasitics taken three times, which it must refuse.
+.PHONY: bp_core-fill-timing bp_core-fill-timing-fails
+BP_CORE_FILL_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(BP_CORE)/fill_timing/$(mode)_$(corner).txt))
+# $(1) session name, $(2) mode, $(3) corner, $(4) nominal SPEF
+define bp_core_fill_timing_session
+$(BP_CORE)/fill_timing/$(1).txt: FORCE
+	@for file in $(BP_CORE)/final.odb $(4); do \
+		if [ ! -f $$$$file ]; then echo "FAIL $$@: $$$$file is missing (make bp_core-final)"; exit 1; fi; done
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	$$(call timed,bp_core-fill-timing-$(1),$(BP_CORE),CORNER=$(3) MODE=$(2) DB=$(abspath $(BP_CORE))/final.odb \
+		SPEF=$(abspath $(4)) BP_CORE_SDC=$(abspath constraints/bp_core_$(2).sdc) \
+		REPORT=$$(abspath $$@) $(OPENROAD) -threads 1 -exit $(BP_CORE_FLOW)/fill_timing.tcl)
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call bp_core_fill_timing_session,$(mode)_$(corner),$(mode),$(corner),$(BP_CORE)/final.spef))))
+bp_core-fill-timing: $(BP_CORE_FILL_TIMING)
+	@cat $^
+
+$(eval $(call bp_core_fill_timing_session,tripled,func,slow,$(BP_CORE)/fill_timing/final_tripled.spef))
+bp_core-fill-timing-fails:
+	@mkdir -p $(BP_CORE)/fill_timing
+	tclsh flow/common/scale_spef.tcl $(BP_CORE)/final.spef 3.0 $(BP_CORE)/fill_timing/final_tripled.spef
+	@if $(MAKE) --no-print-directory $(BP_CORE)/fill_timing/tripled.txt > $(BP_CORE)/fill_timing/fails.log 2>&1; then \
+		echo "fill_timing.tcl passed bp_core with every capacitance tripled"; exit 1; fi
+	@grep "^fill_timing: FAIL" $(BP_CORE)/logs/bp_core-fill-timing-tripled.log \
+		|| { echo "fill_timing.tcl failed without its verdict"; tail -n 5 $(BP_CORE)/fill_timing/fails.log; exit 1; }
+	@echo "fill_timing.tcl refused bp_core with every capacitance tripled, as it must"

@@ -3,6 +3,8 @@
 BUILD := build
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 OPENROAD ?= openroad
+# The extraction rules of the flow's own extraction
+RCX_RULES_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 SIGNOFF ?= signoff
 THREADS := 4
 
