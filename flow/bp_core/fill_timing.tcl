@@ -32,7 +32,7 @@ foreach line [split $annotation "\n"] {
   } elseif {$section eq "bare" && [regexp {^ (\S+)$} $line -> driver]} {
     set pin [get_pins -quiet $driver]
     set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       incr missing
     }
   }
@@ -44,7 +44,28 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 sta::find_timing
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
-set fanouts [sta::max_fanout_violation_count]
+# Fanout from the database, since the timer's own fanout check crashes here (sta::CheckFanouts::check): at most
+# the Liberty's limit of 8 inputs on every net, clock nets too, antenna diodes aside
+set fanouts 0
+set worst_fanout 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set inputs 0
+  foreach term [$net getITerms] {
+    set mterm [$term getMTerm]
+    if {[$mterm getIoType] in {INPUT INOUT} && [$mterm getSigType] ni {POWER GROUND}
+        && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr inputs
+    }
+  }
+  if {$inputs > 8} {
+    incr fanouts
+    puts "fill_timing: fanout $inputs on [$net getName]"
+  }
+  set worst_fanout [expr {max($worst_fanout, $inputs)}]
+}
 
 set report [open $::env(REPORT) w]
 set line [format "fill_timing: %s %s setup %.4f ns tns %.4f ns hold %.4f ns, over a limit: %d slew %d capacitance %d fanout, %d nets without parasitics" \
@@ -55,7 +76,7 @@ close $report
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {capacitance slew fanout} -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance -violators
 
 set failed {}
 if {$setup < 0} { lappend failed "setup" }
