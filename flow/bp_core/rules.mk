@@ -310,9 +310,10 @@ $(BP_CORE)/route_eco7.odb: $(BP_CORE_FILL_RULES) flow/common/fill_lib.tcl
 # run r32 was built after four, run r34 after five (run r31 after three, run r30 after two; runs r22 and r24, from
 # another global route, after three and four)
 BP_CORE_ROUTE_ECO ?= 5
-BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3 route_eco4 route_eco5 route_eco6 route_eco7).odb
 ifeq ($(BP_CORE_ROUTE_ECO),0)
 BP_CORE_ROUTED := $(BP_CORE)/route.odb
+else
+BP_CORE_ROUTED := $(BP_CORE)/$(word $(BP_CORE_ROUTE_ECO),route_eco route_eco2 route_eco3 route_eco4 route_eco5 route_eco6 route_eco7).odb
 endif
 #
 # bp_core takes its metal fill here, on Metal1 to TopMetal1, by the platform's rules (fill.tcl), so that its

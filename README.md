@@ -11,14 +11,21 @@ SRAMs and all logic that touches them.
 <img src="runs/img/r34_bp_core_final.png" width="320" alt="routed bp_core, run r34">
 
 Both levels have been taken through every stage: `bp_core` routed in detail,
-filled, written to GDS with its routed timing views, and signed off; the top
-routed to a filled GDS with pad ring and seal ring on those views and signed
-off. The chip is **not signed off**. `bp_core` is signed off: its full
-sign-off (run r34, every check with DRC) says SIGNOFF PASS. The top (run
-r34) passes every check but the `tool:` row of routing, its level check
-included, and its DRC passes on the GDS with the chip's fill as the flow now
-draws it (run whole, in a run of its own). Flat timing across the levels passes;
-the `core_clk` tree misses its insertion and skew (see the open items).
+written to GDS with its routed timing views, and signed off; the top routed to
+a filled GDS with pad ring and seal ring on those views and signed off. The
+chip is **not signed off**, and neither is `bp_core` as the chip is made:
+run r34's sign-off of `bp_core` (SIGNOFF PASS, every check with DRC) judged
+its layout without metal fill, while the chip's GDS of that run drew the
+kit's metal fill over it, and no timing of `bp_core` read that fill. The flow
+now gives `bp_core` its own metal fill and times both levels' reports with
+their fill (commit 6006cb2 and later, run r36); no run of that flow has yet
+reached sign-off. On a routed `bp_core` database of run r36, taken before any
+route ECO round, the fill moved the worst setup slack at slow from -1.233 to
+-1.375 ns, so run r34's margin of +0.028 ns is not held with fill. The top
+(run r34) passes every check but the `tool:` row of routing, its level check
+included, and its DRC passes on the GDS with the chip's fill of that run.
+Flat timing across the levels passes without fill; the `core_clk` tree misses
+its insertion and skew (see the open items).
 
 The RTL is frozen at commit f79eb58. After it, one change was made, with its
 reason: every output pad became `sg13g2_IOPadOut16mA` (commit cc9d458, review
@@ -27,8 +34,11 @@ row S3, from the output-drive report of run r30).
 ## Targets and results
 
 Figures come from run r34 (flow of commit f1771ab), except where a row
-names run r35 (flow of commits 63a8551 and 56131fc with
-`BP_CORE_CLOCK_TREE=trunk BP_CORE_ROUTE_ECO=6`). Run r34: `bp_core` after its
+names run r35 or r36. Every timing figure of runs r34 and r35 was taken
+without metal fill in the parasitics (see the open items). Run r35 is the
+flow of commits 63a8551 and 56131fc with `BP_CORE_CLOCK_TREE=trunk
+BP_CORE_ROUTE_ECO=6`; run r36 is the flow of commit 6006cb2 and later, not
+yet past its route ECO rounds. Run r34: `bp_core` after its
 fifth route ECO round, rounds 1 to 3 being run r31's and round 4 run r32's,
 with its full sign-off, DRC included; the top built again on its views and
 signed off without DRC, then its DRC alone on its GDS with the fill of
@@ -40,7 +50,7 @@ on their sign-off data. The output bank figures come from `make sso`
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 100 MHz at 1.08 V, 125 C | met at each level in sign-off: top +0.607 ns, `bp_core` +0.028 ns at slow; flat +0.028 ns, inside `bp_core` (`make flat-timing`) | r34 |
+| Core clock, setup | 100 MHz at 1.08 V, 125 C | without fill, met at each level in sign-off: top +0.607 ns, `bp_core` +0.028 ns at slow; flat +0.028 ns, inside `bp_core` (`make flat-timing`). With fill not yet judged on a final database; on a routed `bp_core` before its route ECO rounds the fill cost 0.142 ns of worst setup slack at slow (-1.233 to -1.375 ns) and 36.2 ns of total negative slack | r34; r36 |
 | Hold | slow and fast corners | met at both levels in sign-off: top +0.118 ns at fast, `bp_core` +0.116 ns at fast; flat +0.106 ns at fast in both modes | r34 |
 | `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 4.084 ns and 1.176 ns at slow, 0.647 ns spread at fast (insertion 1.977 ns at fast met). With the clocking of run r35 (not the default, its `bp_core` not signed off): spread met, 0.362 ns at slow and 0.255 ns at fast; insertion 3.594 ns at slow, missed, and 1.661 ns at fast | `make clock-report`, r34 and r35 |
 | Port register skew (sign-off `clocks`) | at most 0.5 ns | met at both levels in sign-off | r34 |
@@ -76,7 +86,7 @@ partition's edge, each seen to refuse a faulty input (flat timing and the
 `core_clk` report fails on run r33, and the antenna report on run r31; see
 below). The stricter antenna deck finds no marker on run r34's chip (`make
 antenna-strict`, 76 minutes), since round 5 put diodes on the two `bp_core`
-nets that it marked on run r31. `bp_core` is signed off (run r34, every check with DRC: SIGNOFF
+nets that it marked on run r31. `bp_core`'s layout without fill is signed off (run r34, every check with DRC: SIGNOFF
 PASS): setup (+0.028 ns at slow) and hold, slew and capacitance, DRC, LVS,
 routing (0 shorts, 0 rule violations, 0 opens), antennas, clocks, IR drop,
 power, equivalence, RTL, structure, crossings, exceptions, constraints,
@@ -86,7 +96,8 @@ LVS and its level check, which finds `bp_core`'s run passed. The chip's
 DRC, run alone on that GDS (2.7 hours), passes: density, wells, front end,
 back end and the extra rules (the bond pads' recommended exit length is not
 counted by sign-off). Flat timing
-across both levels passes in both modes at both corners (run r34). The chip
+across both levels passes in both modes at both corners (run r34, parasitics
+without fill). The chip
 draws 144.75 mW at typical, 63.16 mW of it in `bp_core` (run r34's
 sign-off).
 
@@ -116,7 +127,7 @@ Open:
   crossbar's read-return chain. Its top passes every check but the level
   check (which reads that run) and the `tool:` row; the chip's DRC was not
   run on it. Until its `bp_core` is signed off, the flow's default stays the
-  stock tree of run r34, whose `bp_core` is signed off.
+  stock tree of run r34, whose `bp_core` without fill is signed off.
 - The top's routing check counts the 97 ports, whose pins are their bond pads
   on TopMetal2, as nets above Metal5 (a `tool:` row in `signoff/pending`,
   tried again with signoff 1.6d on run r34); the project's own check of the
@@ -128,9 +139,33 @@ Open:
   mutant bench could not start a test script ("Text file busy" from
   `prlimit`). The run again on the same commit passed all 7 steps. The race
   is inside the sign-off command, so a CI run can fail this way now and then.
-- The chip's Metal1 and Metal2 fill lies 0.42 um from drawn metal at the top
-  and is not in the top's extracted parasitics; the top's timing has not been
-  checked with it.
+- Timing with metal fill. Run r34's timing of both levels, in sign-off and
+  in the reports, read parasitics without fill, while the chip's GDS carried
+  the kit's metal fill over `bp_core` and the chip's own and the kit's fill
+  over the top. The flow now (commit 6006cb2):
+  - gives `bp_core` its own metal fill on Metal1 to TopMetal1 after its last
+    route ECO round (`flow/bp_core/fill.tcl`), which the chip's fill keeps
+    off;
+  - extracts each level with its fill as grounded neighbours
+    (`flow/common/fill_parasitics.tcl`), since the extraction of the flow and
+    of sign-off leaves fill out; `bp_core`'s routed views, and the flat
+    timing, clock and lane reports, read those parasitics;
+  - times the final `bp_core` on them in both modes at slow and fast with
+    its slew, capacitance and fanout limits (`make bp_core-fill-timing`), in
+    place of sign-off's timing, which cannot read fill;
+  - has a seventh route ECO round that repairs setup on wires extracted with
+    that fill (`BP_CORE_ROUTE_ECO=7`, not the default).
+
+  Run r36 builds this flow from a clean checkout; it had not passed its route
+  ECO rounds when these figures were written, so none of the checks above has
+  run on a final database, nor has either level's sign-off, the chip's GDS or
+  its DRC with `bp_core`'s own fill. On its routed database before any ECO
+  round the fill took the worst setup slack at slow from -1.233 to -1.375 ns
+  and the total capacitance up by 2.0%, so `bp_core` needs a repair with fill
+  (round 7) before it can be signed off. `make bp_core-fill-timing-fails` has
+  not yet been seen to refuse its faulty input. The Activ and GatPoly fill
+  lies below Metal1, where the extraction rules have no layer, and stays
+  out of every parasitics file.
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff.csv`
 holds the figures that the sign-off of `bp_core` and the top (run r34)
@@ -161,9 +196,12 @@ counting the steps that passed and failed, in about 15 minutes on 15 cores.
 | `make bp_core-route-start`, `make bp_core-route` | `bp_core`'s first seven detailed-route passes, then the router's later passes in rounds of four, each a session of its own (`route_round.tcl`), antenna repair and fill cells |
 | `make bp_core-route-eco` to `make bp_core-route-eco5` | a round of timing ECO on `bp_core`'s routed database: clock buffers for the SRAMs and far registers, repair on extracted parasitics scaled to each corner as sign-off scales them, the changes carried into the routed database, guides from a global route of the whole design, detailed routing, a round of later passes, antenna repair and fill (`BP_CORE_ROUTE_ECO` = 0 to 5 rounds before the final stage, 5 by default; rounds 1 to 4 also route again the nets that the stage before left in violation; round 4 repairs on the extracted wires alone; round 5 only buffers the SRAM outputs over their capacitance limit and puts antenna diodes on two named nets) |
 | `make BP_CORE_CLOCK_TREE=trunk BP_CORE_ROUTE_ECO=6 ...` | the clocking of run r35: `bp_core`'s tree as a trunk down the centre column with 30 taps (`clock_trunk.tcl`), the top's register branches balanced to its clock gates, and a sixth route ECO round that repairs setup on the extracted wires alone |
-| `make berthoudpass-gds` | the top to a filled GDS with seal ring (`BP_CORE_DIR` names `bp_core`'s views) |
+| `make BP_CORE_ROUTE_ECO=7 ...` | a seventh route ECO round after round 5 that repairs setup on wires extracted with the metal fill that the final stage draws |
+| `make bp_core-final` | `bp_core`'s metal fill, final database, GDS, and parasitics with fill (`final.spef`; the flow's own extraction without fill is `final_no_fill.spef`) |
+| `make bp_core-fill-timing` | the final `bp_core` timed on its parasitics with fill, both modes at slow and fast, with its slew, capacitance and fanout limits (`bp_core-fill-timing-fails`: tripled capacitance, which it must refuse) |
+| `make berthoudpass-gds` | the top to a filled GDS with seal ring (`BP_CORE_DIR` names `bp_core`'s views), and the top's parasitics with the chip's fill (`final_fill.spef`) |
 | `make signoff` | both levels to GDS, both sign-off runs, and the project's own simulations and reports |
-| `make reports` | constraint check, lanes and output window, flat timing, `core_clk` tree, IR drop, routed signal layers, antennas across `bp_core`'s edge (`make antenna-strict`: the chip's GDS against the kit's antenna deck with a diode counted only at the layers that join it) |
+| `make reports` | on the parasitics with fill (`REPORTS_PARASITICS=signoff`: sign-off's, without fill): constraint check, lanes and output window, flat timing, `core_clk` tree, IR drop, routed signal layers, antennas across `bp_core`'s edge (`make antenna-strict`: the chip's GDS against the kit's antenna deck with a diode counted only at the layers that join it) |
 | `make output-drive-report` | the output window with the output pads timed as another drive (`OUTPUT_PAD_TRIAL`, the former 30 mA pads by default) |
 | `make fourstate`, `make scan-sim` | four-state reset simulation, scan shift simulation |
 | `make sso` | south output bank switching in ngspice with bond wires, at slow and fast, for each output drive |
