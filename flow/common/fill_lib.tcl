@@ -17,7 +17,7 @@
 #   grounded, which gives each neighbouring wire at least the capacitance that the floating fill gives it.
 #
 # fill_lib::add_box NET LAYER XMIN YMIN XMAX YMAX
-#   Adds one shape, in database units, to the grounded net.
+#   Adds one shape, in database units, to the grounded net; one of odd width or height grows by a unit.
 
 namespace eval fill_lib {}
 
@@ -125,5 +125,16 @@ proc fill_lib::add_box { net layer_name x1 y1 x2 y2 } {
   if {$x2 <= $x1 || $y2 <= $y1} {
     error "fill_lib: empty box $layer_name $x1 $y1 $x2 $y2"
   }
-  odb::dbSBox_create [lindex [$net getSWires] 0] $layer $x1 $y1 $x2 $y2 FILLWIRE
+  # The database takes no shape of odd width or height (dbSBox_create returns NULL): widen such a shape by one
+  # database unit
+  if {($x2 - $x1) % 2} {
+    incr x2
+  }
+  if {($y2 - $y1) % 2} {
+    incr y2
+  }
+  set box [odb::dbSBox_create [lindex [$net getSWires] 0] $layer $x1 $y1 $x2 $y2 FILLWIRE]
+  if {$box eq "NULL" || $box eq ""} {
+    error "fill_lib: the database took no shape $layer_name $x1 $y1 $x2 $y2"
+  }
 }
