@@ -217,7 +217,8 @@ $(BERTHOUDPASS)/final.gds: $(BERTHOUDPASS)/final.odb $(BERTHOUDPASS_FLOW)/chip_g
 
 # The top's parasitics with the chip's fill as the GDS draws it outside bp_core (bp_core's own fill is in its
 # parasitics), taken as grounded neighbours (fill_parasitics.tcl); nominal, as the flow extracts
-$(BERTHOUDPASS)/final_fill.spef: $(BERTHOUDPASS)/final.gds flow/common/gds_fill_boxes.py flow/common/fill_parasitics.tcl
+$(BERTHOUDPASS)/final_fill.spef: $(BERTHOUDPASS)/final.gds flow/common/gds_fill_boxes.py flow/common/fill_parasitics.tcl \
+		flow/common/fill_lib.tcl
 	@awk '/^dbu/ { units = $$2 } /^macro/ { printf "%.3f %.3f %.3f %.3f\n", $$2 / units, $$3 / units, $$4 / units, $$5 / units; n++ } \
 		END { if (n != 1 || !units) exit 1 }' $(BERTHOUDPASS_GDS)/fill_areas.txt > $(BERTHOUDPASS_GDS)/core_box.txt \
 		|| { echo "$(BERTHOUDPASS_GDS)/fill_areas.txt: not one bp_core box with its units"; exit 1; }
