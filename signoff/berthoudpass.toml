@@ -92,6 +92,12 @@ reason = "the SPI frame logic has no synchronizer: spi_cs_n and the core reset h
 
 [[crossing]]
 scheme = "other"
+from = ["u_clk_rst.u_core_reset.u_stage_2"]
+to = ["u_spi.hold_write", "u_spi.hold_address", "u_spi.read_toggle", "u_spi.write_address", "u_spi.write_data", "u_spi.write_toggle"]
+reason = "the SPI side's command holding registers and request toggles are clocked by spi_sclk and reset by the core reset alone, so that a write survives spi_cs_n rising after its 32nd edge. They leave reset at the end of the core reset, the second core_clk edge after rst_n rises, while spi_sclk runs only inside a frame and the interface accepts a frame whose first spi_sclk edge comes at least four core_clk cycles after rst_n rises"
+
+[[crossing]]
+scheme = "other"
 from = ["scan_lockup_*_*"]
 to = ["u_core.scan_in"]
 reason = "each scan chain passes from lane k's pixel flip-flops into bp_core's chain k through a lock-up latch; outside scan shift scan_en holds bp_core's scan flip-flops on their functional input, so the value is never taken, and in shift mode both sides run on core_clk"
