@@ -488,6 +488,28 @@ the DRC count of the detailed router.
      - 0 router; DRC not run
      - not counted
      - 302,160
+   * - r36
+     - 0a5c638
+     - ``bp_core``
+     - clean build to detailed route on a new machine; the routing stage's database finished with ``bp_core``'s own metal fill as a trial (no ECO round), parasitics with fill
+     - -2.068 (with fill, slow; -2.001 without)
+     - -574.537
+     - -0.659 (with fill, fast)
+     - 29
+     - 4 router; DRC see record
+     - not counted
+     - not counted
+   * - r36
+     - 0a5c638
+     - ``berthoudpass``
+     - from synthesis to a filled GDS on the trial's views, parasitics with the chip's fill; sign-off of slack and crossings only
+     - \+0.549 (sign-off, slow, without fill)
+     - 0.000
+     - \+0.069 (sign-off, fast, without fill)
+     - not reported
+     - 0 router; DRC not run
+     - not counted
+     - not counted
 
 Records
 -------
@@ -526,6 +548,7 @@ Records
 - `r33 the top with strong buffers on bp_core's reset input <r33_top_reset_drive.rst>`_
 - `r34 bp_core's fifth route ECO round: the SRAM output buffered, two antenna diodes; bp_core signed off <r34_bp_core_fifth_eco.rst>`_
 - `r35 bp_core with the column trunk clock tree: core_clk spread met, bp_core 0.085 ns short <r35_bp_core_column_trunk.rst>`_
+- `r36 bp_core with its own metal fill, and parasitics with fill at both levels <r36_bp_core_metal_fill.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.

@@ -1,0 +1,184 @@
+r36 bp_core with its own metal fill, and parasitics with fill at both levels
+============================================================================
+
+Run r34 signed off ``bp_core`` on a layout without metal fill: its sign-off,
+the routed views that the top reads, the flat timing and the ``core_clk``
+report all read the extraction of that layout. The chip's GDS of the same run
+then drew the kit's metal fill (Metal1 to TopMetal2) over ``bp_core`` in the
+chip's top cell, and the chip's own Metal1 and Metal2 fill and the kit's
+metal fill over the top, none of which any timing read. Run r34's margins
+were +0.028 ns of setup at slow (``u_xbar/g_bank[9].out_long`` to
+``u_release/out_word[7]``, on the read-return chain down the centre column),
+292.8 fF against 300 fF on ``u_slot_mgr/_4538_/Y`` and a slew of 2.473 ns
+against 2.507 ns on ``u_xbar/_09468_/A1``.
+
+This run builds the flow from a clean checkout on a new machine, with the fill
+in ``bp_core``'s own flow and parasitics with fill at both levels (commits
+6006cb2 to the one that adds this record). Its ``bp_core`` had not passed its
+route ECO rounds when this record was written (the machine routes about 1.6
+times slower than the one of run r35: the router's first seven passes took 66
+minutes at 14 threads, against 41). What it shows comes from its routing
+stage, before any ECO round, finished with the new final stage as a trial.
+
+What the flow now does
+----------------------
+
+- ``bp_core`` draws its own metal fill after its last route ECO round
+  (``flow/bp_core/fill.tcl`` with ``flow/common/fill_lib.tcl``):
+  ``density_fill`` with the platform's fill rules on Metal1 to TopMetal1
+  (``fill_rules.py`` writes the run-time copy without TopMetal2). The fill
+  tool fills the core area to its edge, which for ``bp_core`` is the
+  partition's edge, and ignores the rules' ``space_to_outline`` (on a test
+  block, 5 and 30 um gave the same fill as 0), so every shape closer to the
+  edge than the larger of the layer's fill-to-fill and fill-to-metal spacings
+  (1.2 um, TopMetal1 4.9 um) is taken out again, and so is every shape on
+  Metal1 to Metal4 within that spacing of an SRAM, which draws those layers
+  itself. The final database and GDS hold the fill.
+- The chip's fill (``chip_fill.py``) closes ``bp_core``'s box on Metal1 to
+  TopMetal1 and still fills TopMetal2 over it, where the top's supply straps
+  run.
+- The extraction that the flow and sign-off run (OpenRCX) leaves fill objects
+  out: on a routed test block the SPEF with 3,305 fill shapes in the database
+  equalled the one without them, net for net. The same shapes on a special net
+  of type GROUND are extracted as grounded neighbours (total capacitance
+  +8.5% on that block), so ``flow/common/fill_parasitics.tcl`` extracts that
+  way. ``bp_core``'s ``final.spef`` is extracted with its fill and a grounded
+  TopMetal2 sheet over the whole partition (a bound for what the top draws
+  there), and gives its routed views; the flow's own extraction stays as
+  ``final_no_fill.spef``. The top's ``final_fill.spef`` is extracted with the
+  fill shapes that the chip's GDS holds outside ``bp_core``
+  (``gds_fill_boxes.py``; on the test block, the shapes read back from the
+  GDS gave the same SPEF as the database's own fill).
+- The routed reports read those parasitics, scaled per corner as sign-off
+  scales its own (``REPORTS_PARASITICS=signoff`` reads sign-off's).
+- ``make bp_core-fill-timing`` times the final ``bp_core`` on its parasitics
+  with fill in both modes at slow and fast, with the slew, capacitance and
+  fanout limits, since sign-off's own timing cannot read the fill.
+- A seventh route ECO round (``BP_CORE_ROUTE_ECO=7``, from round 5) repairs
+  setup on wires extracted with the fill that the final stage draws. It has
+  not run.
+
+Trial on the routing stage
+--------------------------
+
+The database after detailed routing (the first seven passes left 956
+violations, as run r34's did; the later rounds stopped at pass 34 with 2, and
+the antenna step's two repairs left 4 routing violations, which ECO round 1
+rips up), finished with the new final stage (``make BP_CORE_ROUTE_ECO=0``)
+in a build folder of its own, with the top built from synthesis on its views
+to a filled GDS. Nothing of it is a candidate for sign-off: before its ECO
+rounds ``bp_core`` misses setup by 2 ns.
+
+``bp_core``'s fill, shapes kept per layer: Metal1 5,002, Metal2 14,232,
+Metal3 6,227, Metal4 23,418, Metal5 113,906, TopMetal1 22,331 (185,116 in
+all); 2,540 shapes were taken out at the edge and 5,909 beside the SRAMs. The
+chip's GDS holds 681,568 fill shapes outside ``bp_core`` (Metal1 149,447,
+Metal2 115,000, Metal3 122,048, Metal4 127,518, Metal5 132,625, TopMetal1
+19,561, TopMetal2 15,369); their extraction took 37 seconds. 4,102 of them
+(711 on Metal1, 3,391 on Metal2, all of the chip's own fill) have an odd
+width or height in database units, which the database refused without an
+error in the first extraction; the flow now widens such a shape by 1 nm and
+stops on any shape that the database refuses (commit 001bd92). The figures
+below are from the second extraction.
+
+``bp_core`` alone, ``func`` mode, from ``fill_timing.tcl``. The session's
+reading without fill equals sign-off's own timing of the same database
+(``signoff run --only parasitics,slack``: -2.001 ns, 976 endpoints missing by
+501.9 ns, hold -0.827 ns at slow), so the same session reads the fill's
+effect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Setup at slow (ns)
+     - TNS at slow (ns)
+     - Hold at slow (ns)
+     - Hold at fast (ns)
+     - Pins over slew, capacitance at slow
+   * - without fill (sign-off's reading)
+     - -2.001
+     - -501.87
+     - -0.827
+     - -0.622
+     - 432, 17
+   * - with fill and the TopMetal2 sheet
+     - -2.068
+     - -574.54
+     - -0.885
+     - -0.659
+     - 472, 17
+
+The worst setup path ends at ``u_release/parity_error`` in both, from
+``u_xbar/g_bank[9].out_long`` in sign-off's reading; the worst hold paths end
+on the address pins of the SRAM of ``u_xbar/g_bank[6]`` in both. In
+``shift`` mode hold is +0.013 ns at fast and +0.291 ns at slow with fill.
+
+On the database of the router's first seven passes (956 violations), the
+same sessions read setup -1.233 ns without fill, -1.365 ns with the fill
+alone and -1.375 ns with the sheet as well (TNS -176.93, -209.98 and -213.14
+ns), hold at fast -0.206, -0.209 and -0.209 ns; the extracted capacitance of
+its 59,068 nets rose by 1.8% with the fill and 2.0% with the sheet, up to
+36.6 fF on one net.
+
+Flat across both levels (``make flat-timing clock-report lane-output-report``
+in the trial folder), with fill against sign-off's parasitics without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without fill
+     - With fill
+   * - ``func`` setup at slow, WNS and TNS (ns)
+     - -2.001, -501.856
+     - -2.068, -574.523
+   * - ``func`` hold at slow and fast (ns)
+     - -0.765, -0.609
+     - -0.822, -0.645
+   * - ``shift`` setup at slow, hold at fast (ns)
+     - 15.156, 0.015
+     - 14.679, 0.013
+   * - ``core_clk`` insertion at slow and fast (ns)
+     - 3.764, 1.852
+     - 3.906, 1.872
+   * - ``core_clk`` spread at slow and fast (ns)
+     - 1.005, 0.626
+     - 1.051, 0.613
+
+Every flat session found parasitics on every driver inside the chip, so the
+names of both parasitics files with fill match the netlists. With fill the
+lanes and the output window pass at both corners (widest lane spread 1.223 ns,
+lane 2; lane insertion 1.714 to 2.073 ns at slow). The top's own sign-off
+(``--only parasitics,slack``, without fill) read setup +0.549 ns and hold
++0.069 ns on these views.
+
+Crossings
+---------
+
+With the frame logic's ``[[crossing]]`` entry limited to the frame registers
+(``to``), the top's crossings check listed 29 crossings from the core reset's
+last stage into the SPI side's holding registers and request toggles, which
+the entry had covered without a ``to`` list. They have an entry of their own
+now, and the check passes on the trial's netlist (11 of 11 items).
+
+Checks seen to fail
+-------------------
+
+``make bp_core-fill-timing-fails`` ran on the trial: with every capacitance
+tripled the session failed (setup -19.131 ns, 5,574 pins over slew), as it
+must. Since the trial's ``bp_core`` fails in any case, that shows the verdict
+and the exit status, not a margin.
+
+Not run
+-------
+
+- Route ECO rounds 1 to 5 of this run, round 7, and ``bp_core``'s final
+  stage on them; ``bp_core``'s full sign-off with its fill; the top on those
+  views and its sign-off.
+- The chip's DRC with ``bp_core``'s own fill (density windows over
+  ``bp_core`` and the spacing between its fill and the top's at its edge).
+  ``bp_core``'s own DRC on the trial's GDS is listed below if it ended.
+
+Picture: ``img/r36_bp_core_route_stage_final.png``, the trial's final
+``bp_core`` by first level of hierarchy (fill not drawn).

@@ -19,9 +19,10 @@ its layout without metal fill, while the chip's GDS of that run drew the
 kit's metal fill over it, and no timing of `bp_core` read that fill. The flow
 now gives `bp_core` its own metal fill and times both levels' reports with
 their fill (commit 6006cb2 and later, run r36); no run of that flow has yet
-reached sign-off. On a routed `bp_core` database of run r36, taken before any
-route ECO round, the fill moved the worst setup slack at slow from -1.233 to
--1.375 ns, so run r34's margin of +0.028 ns is not held with fill. The top
+reached sign-off. On run r36's routing stage, finished with its fill as a
+trial before any route ECO round, the fill took `bp_core`'s worst setup
+slack at slow from -2.001 to -2.068 ns and hold from -0.827 to -0.885 ns, so
+run r34's margin of +0.028 ns cannot be taken as held with fill. The top
 (run r34) passes every check but the `tool:` row of routing, its level check
 included, and its DRC passes on the GDS with the chip's fill of that run.
 Flat timing across the levels passes without fill; the `core_clk` tree misses
@@ -37,7 +38,7 @@ Figures come from run r34 (flow of commit f1771ab), except where a row
 names run r35 or r36. Every timing figure of runs r34 and r35 was taken
 without metal fill in the parasitics (see the open items). Run r35 is the
 flow of commits 63a8551 and 56131fc with `BP_CORE_CLOCK_TREE=trunk
-BP_CORE_ROUTE_ECO=6`; run r36 is the flow of commit 6006cb2 and later, not
+BP_CORE_ROUTE_ECO=6`; run r36 is the flow of commits 6006cb2 to 0a5c638, not
 yet past its route ECO rounds. Run r34: `bp_core` after its
 fifth route ECO round, rounds 1 to 3 being run r31's and round 4 run r32's,
 with its full sign-off, DRC included; the top built again on its views and
@@ -50,9 +51,9 @@ on their sign-off data. The output bank figures come from `make sso`
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 100 MHz at 1.08 V, 125 C | without fill, met at each level in sign-off: top +0.607 ns, `bp_core` +0.028 ns at slow; flat +0.028 ns, inside `bp_core` (`make flat-timing`). With fill not yet judged on a final database; on a routed `bp_core` before its route ECO rounds the fill cost 0.142 ns of worst setup slack at slow (-1.233 to -1.375 ns) and 36.2 ns of total negative slack | r34; r36 |
-| Hold | slow and fast corners | met at both levels in sign-off: top +0.118 ns at fast, `bp_core` +0.116 ns at fast; flat +0.106 ns at fast in both modes | r34 |
-| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 4.084 ns and 1.176 ns at slow, 0.647 ns spread at fast (insertion 1.977 ns at fast met). With the clocking of run r35 (not the default, its `bp_core` not signed off): spread met, 0.362 ns at slow and 0.255 ns at fast; insertion 3.594 ns at slow, missed, and 1.661 ns at fast | `make clock-report`, r34 and r35 |
+| Core clock, setup | 100 MHz at 1.08 V, 125 C | without fill, met at each level in sign-off: top +0.607 ns, `bp_core` +0.028 ns at slow; flat +0.028 ns, inside `bp_core` (`make flat-timing`). With fill not yet judged on a final database; on run r36's routing stage before any route ECO round the fill cost 0.067 ns of worst setup slack at slow (-2.001 to -2.068 ns) and 72.7 ns of total negative slack | r34; r36 |
+| Hold | slow and fast corners | without fill, met at both levels in sign-off: top +0.118 ns at fast, `bp_core` +0.116 ns at fast; flat +0.106 ns at fast in both modes | r34 |
+| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 4.084 ns and 1.176 ns at slow, 0.647 ns spread at fast (insertion 1.977 ns at fast met). With the clocking of run r35 (not the default, its `bp_core` not signed off): spread met, 0.362 ns at slow and 0.255 ns at fast; insertion 3.594 ns at slow, missed, and 1.661 ns at fast. All without fill; on run r36's trial the fill added 0.142 ns of insertion at slow (3.764 to 3.906 ns) | `make clock-report`, r34, r35 and r36 |
 | Port register skew (sign-off `clocks`) | at most 0.5 ns | met at both levels in sign-off | r34 |
 | Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | met: 1.131 ns widest (lane 2), insertion 1.650 to 1.932 ns at slow | `make lane-output-report`, r34 |
 | Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | met at both corners with the 16 mA pads: every pin settles at least 4.107 ns before and holds 3.849 ns after `out_clk` at slow, transitions up to 2.81 ns. With the whole south bank switching through 2 nH bond wires the outputs move by at most 0.13 ns (estimate) | `make lane-output-report`, r34; `make sso` |
@@ -74,8 +75,8 @@ Rumur models, the full RTL of both levels (frozen), the self-checking chip
 bench (12 runs) and `bp_core`'s own bench (`tb/bp_core_tb.sv`, 8 runs, its
 main bench in sign-off), the constraint sets of both modes at both levels,
 which pass the timer's own checks (`make constraints-check`) on the sign-off
-netlists, both levels' flows from synthesis to a filled GDS (the top with pad
-ring, seal ring and metal fill over `bp_core`), the scan shift simulation
+netlists, both levels' flows from synthesis to a filled GDS (`bp_core` with
+its own metal fill, the top with pad ring, seal ring and metal fill), the scan shift simulation
 through all four chains (`make scan-sim`), the four-state reset simulation in
 Icarus (`make fourstate`), the lane and output-window report on the routed
 top (met at both corners), the static IR drop summed per rail (met), the
@@ -157,15 +158,18 @@ Open:
     that fill (`BP_CORE_ROUTE_ECO=7`, not the default).
 
   Run r36 builds this flow from a clean checkout; it had not passed its route
-  ECO rounds when these figures were written, so none of the checks above has
-  run on a final database, nor has either level's sign-off, the chip's GDS or
-  its DRC with `bp_core`'s own fill. On its routed database before any ECO
-  round the fill took the worst setup slack at slow from -1.233 to -1.375 ns
-  and the total capacitance up by 2.0%, so `bp_core` needs a repair with fill
-  (round 7) before it can be signed off. `make bp_core-fill-timing-fails` has
-  not yet been seen to refuse its faulty input. The Activ and GatPoly fill
-  lies below Metal1, where the extraction rules have no layer, and stays
-  out of every parasitics file.
+  ECO rounds when these figures were written. Its routing stage, finished
+  with the new final stage as a trial (`BP_CORE_ROUTE_ECO=0`), with the top
+  built on its views to a filled GDS, ran every new step: on it
+  `fill_timing.tcl` without fill reads exactly what sign-off reads (-2.001
+  ns), and with fill -2.068 ns; flat, the fill moves `core_clk`'s insertion
+  at slow from 3.764 to 3.906 ns and `shift` setup from 15.156 to 14.679 ns,
+  and the lanes and output window still pass. `make
+  bp_core-fill-timing-fails` refused tripled capacitance. Not run yet: route
+  ECO rounds with fill (round 7), `bp_core`'s full sign-off with its fill,
+  the top on those views, and the chip's DRC with `bp_core`'s own fill. The
+  Activ and GatPoly fill lies below Metal1, where the extraction rules have no
+  layer, and stays out of every parasitics file.
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff.csv`
 holds the figures that the sign-off of `bp_core` and the top (run r34)
