@@ -198,7 +198,7 @@ counting the steps that passed and failed, in about 15 minutes on 15 cores.
 | `make bp_core-place`, `make berthoudpass-place` | flow of one level through placement |
 | `make bp_core-grt` | `bp_core` through its clock tree, global route and antenna repair (`make bp_core-grt-report`: its slack and size) |
 | `make bp_core-route-start`, `make bp_core-route` | `bp_core`'s first seven detailed-route passes, then the router's later passes in rounds of four, each a session of its own (`route_round.tcl`), antenna repair and fill cells |
-| `make bp_core-route-eco` to `make bp_core-route-eco5` | a round of timing ECO on `bp_core`'s routed database: clock buffers for the SRAMs and far registers, repair on extracted parasitics scaled to each corner as sign-off scales them, the changes carried into the routed database, guides from a global route of the whole design, detailed routing, a round of later passes, antenna repair and fill (`BP_CORE_ROUTE_ECO` = 0 to 5 rounds before the final stage, 5 by default; rounds 1 to 4 also route again the nets that the stage before left in violation; round 4 repairs on the extracted wires alone; round 5 only buffers the SRAM outputs over their capacitance limit and puts antenna diodes on two named nets) |
+| `make bp_core-route-eco` to `make bp_core-route-eco5` | a round of timing ECO on `bp_core`'s routed database: clock buffers for the SRAMs and far registers, repair on extracted parasitics scaled to each corner as sign-off scales them, the changes carried into the routed database, guides from a global route of the whole design, detailed routing, a round of later passes, antenna repair and fill (`BP_CORE_ROUTE_ECO` names the last round before the final stage, 0 to 7, 5 by default; rounds 6 and 7 follow round 5; rounds 1 to 4 also route again the nets that the stage before left in violation; round 4 repairs on the extracted wires alone; round 5 only buffers the SRAM outputs over their capacitance limit and puts antenna diodes on two named nets) |
 | `make BP_CORE_CLOCK_TREE=trunk BP_CORE_ROUTE_ECO=6 ...` | the clocking of run r35: `bp_core`'s tree as a trunk down the centre column with 30 taps (`clock_trunk.tcl`), the top's register branches balanced to its clock gates, and a sixth route ECO round that repairs setup on the extracted wires alone |
 | `make BP_CORE_ROUTE_ECO=7 ...` | a seventh route ECO round after round 5 that repairs setup on wires extracted with the metal fill that the final stage draws |
 | `make bp_core-final` | `bp_core`'s metal fill, final database, GDS, and parasitics with fill (`final.spef`; the flow's own extraction without fill is `final_no_fill.spef`) |
