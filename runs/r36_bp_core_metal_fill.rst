@@ -178,7 +178,18 @@ Not run
   views and its sign-off.
 - The chip's DRC with ``bp_core``'s own fill (density windows over
   ``bp_core`` and the spacing between its fill and the top's at its edge).
-  ``bp_core``'s own DRC on the trial's GDS is listed below if it ended.
+
+DRC of the trial's ``bp_core``
+------------------------------
+
+``signoff run signoff/bp_core.toml --only drc`` on the trial's GDS, with its
+fill: the back-end and front-end decks and the extra rules' parts 1, 2, 3 and
+5 found no marker; part 5 holds every metal fill rule from M1Fil to TM1Fil
+(widths, spacings, and the spacing of fill to drawn metal). The wells deck
+gave the 1,032 NW.b1 markers inside the SRAMs that run r31 found before
+(sign-off takes the SRAMs as the kit's black boxes). Parts 0 (Activ and
+GatPoly fill, of which ``bp_core``'s own layout has none) and 4 (latch-up)
+had not ended when this record was written, so the run has no verdict.
 
 Picture: ``img/r36_bp_core_route_stage_final.png``, the trial's final
 ``bp_core`` by first level of hierarchy (fill not drawn).
