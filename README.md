@@ -165,7 +165,10 @@ Open:
   ns), and with fill -2.068 ns; flat, the fill moves `core_clk`'s insertion
   at slow from 3.764 to 3.906 ns and `shift` setup from 15.156 to 14.679 ns,
   and the lanes and output window still pass. `make
-  bp_core-fill-timing-fails` refused tripled capacitance. Not run yet: route
+  bp_core-fill-timing-fails` refused tripled capacitance. Sign-off's DRC of
+  the trial's `bp_core` GDS found no marker in the decks that ended, every
+  metal fill rule among them (the latch-up and Activ fill parts had not
+  ended). Not run yet: route
   ECO rounds with fill (round 7), `bp_core`'s full sign-off with its fill,
   the top on those views, and the chip's DRC with `bp_core`'s own fill. The
   Activ and GatPoly fill lies below Metal1, where the extraction rules have no
