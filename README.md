@@ -11,7 +11,8 @@ SRAMs and all logic that touches them.
 <img src="runs/img/r34_bp_core_final.png" width="320" alt="routed bp_core, run r34">
 
 Both levels have been taken through every stage: `bp_core` routed in detail,
-written to GDS with its routed timing views, and signed off; the top routed to
+written to GDS with its routed timing views, and signed off on its layout
+without fill; the top routed to
 a filled GDS with pad ring and seal ring on those views and signed off. The
 chip is **not signed off**, and neither is `bp_core` as the chip is made:
 run r34's sign-off of `bp_core` (SIGNOFF PASS, every check with DRC) judged
