@@ -55,8 +55,8 @@ What the flow now does
   with fill in both modes at slow and fast, with the slew, capacitance and
   fanout limits, since sign-off's own timing cannot read the fill.
 - A seventh route ECO round (``BP_CORE_ROUTE_ECO=7``, from round 5) repairs
-  setup on wires extracted with the fill that the final stage draws. It has
-  not run.
+  setup on wires extracted with the fill that the final stage draws. Only its
+  repair session has run, on the trial (below).
 
 Trial on the routing stage
 --------------------------
@@ -162,6 +162,20 @@ last stage into the SPI side's holding registers and request toggles, which
 the entry had covered without a ``to`` list. They have an entry of their own
 now, and the check passes on the trial's netlist (11 of 11 items).
 
+Round 7's repair on the trial
+-----------------------------
+
+The repair session of route ECO round 7 (``route_eco_repair.tcl`` with
+``ROUTE_ECO_FILL_RULES``, ``ROUTE_ECO_EXTRACTED_FIX=1``,
+``ROUTE_ECO_REPAIR=0``) ran on the trial's routing stage, without the rest of
+the round (its changes were not routed). It drew the same 185,116 fill shapes,
+extracted with them and read setup -2.063 ns, TNS -567.029 ns and hold
+-0.882 ns at slow (without the TopMetal2 sheet). Its repair on the extracted
+wires resized 658 cells and added 409 buffers in five passes and read setup
++0.010 ns and TNS 0 in its own reading, before routing; hold stays at -0.882
+ns, since the round repairs no hold. In the default chain rounds 1 to 5
+repair hold first; whether hold holds with the fill after round 7 is open.
+
 Checks seen to fail
 -------------------
 
@@ -173,7 +187,7 @@ and the exit status, not a margin.
 Not run
 -------
 
-- Route ECO rounds 1 to 5 of this run, round 7, and ``bp_core``'s final
+- Route ECO rounds 1 to 5 of this run, round 7 whole, and ``bp_core``'s final
   stage on them; ``bp_core``'s full sign-off with its fill; the top on those
   views and its sign-off.
 - The chip's DRC with ``bp_core``'s own fill (density windows over

@@ -169,8 +169,10 @@ Open:
   bp_core-fill-timing-fails` refused tripled capacitance. Sign-off's DRC of
   the trial's `bp_core` GDS found no marker in the decks that ended, every
   metal fill rule among them (the latch-up and Activ fill parts had not
-  ended). Not run yet: route
-  ECO rounds with fill (round 7), `bp_core`'s full sign-off with its fill,
+  ended). Round 7's repair session alone, on the same trial, took setup
+  with fill from -2.063 to +0.010 ns in its own reading before routing, and
+  left hold at -0.882 ns at slow, since it repairs no hold. Not run yet: route
+  ECO rounds with fill (round 7 whole), `bp_core`'s full sign-off with its fill,
   the top on those views, and the chip's DRC with `bp_core`'s own fill. The
   Activ and GatPoly fill lies below Metal1, where the extraction rules have no
   layer, and stays out of every parasitics file.
