@@ -203,7 +203,9 @@ fill: the back-end and front-end decks and the extra rules' parts 1, 2, 3 and
 gave the 1,032 NW.b1 markers inside the SRAMs that run r31 found before
 (sign-off takes the SRAMs as the kit's black boxes). Parts 0 (Activ and
 GatPoly fill, of which ``bp_core``'s own layout has none) and 4 (latch-up)
-had not ended when this record was written, so the run has no verdict.
+ended after this record was first written: the run's verdict is PASS, 3 of 3
+items (``drc_violations`` 0, 3,622 s; its notes: the SRAMs are black boxes,
+and density is not checked on a block).
 
 Picture: ``img/r36_bp_core_route_stage_final.png``, the trial's final
 ``bp_core`` by first level of hierarchy (fill not drawn).

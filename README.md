@@ -167,9 +167,9 @@ Open:
   at slow from 3.764 to 3.906 ns and `shift` setup from 15.156 to 14.679 ns,
   and the lanes and output window still pass. `make
   bp_core-fill-timing-fails` refused tripled capacitance. Sign-off's DRC of
-  the trial's `bp_core` GDS found no marker in the decks that ended, every
-  metal fill rule among them (the latch-up and Activ fill parts had not
-  ended). Round 7's repair session alone, on the same trial, took setup
+  the trial's `bp_core` GDS with its fill passes (`--only drc`, every deck to
+  its end, every metal fill rule among them; density is not checked on a
+  block). Round 7's repair session alone, on the same trial, took setup
   with fill from -2.063 to +0.010 ns in its own reading before routing, and
   left hold at -0.882 ns at slow, since it repairs no hold. Not run yet: route
   ECO rounds with fill (round 7 whole), `bp_core`'s full sign-off with its fill,
