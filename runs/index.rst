@@ -491,7 +491,7 @@ the DRC count of the detailed router.
    * - r36
      - 0a5c638
      - ``bp_core``
-     - clean build to detailed route on a new machine; the routing stage's database finished with ``bp_core``'s own metal fill as a trial (no ECO round), parasitics with fill
+     - clean build to detailed route on a new machine; the routing stage's database finished with ``bp_core``'s own metal fill as a trial (no ECO round), parasitics with fill; the main chain's route ECO rounds 1 to 3 (flow of 2f87e49), round 4's detailed route not converged (95 violations after pass 3, 58 after pass 4)
      - -2.068 (with fill, slow; -2.001 without)
      - -574.537
      - -0.659 (with fill, fast)

@@ -14,11 +14,12 @@ against 2.507 ns on ``u_xbar/_09468_/A1``.
 
 This run builds the flow from a clean checkout on a new machine, with the fill
 in ``bp_core``'s own flow and parasitics with fill at both levels (commits
-6006cb2 to the one that adds this record). Its ``bp_core`` had not passed its
-route ECO rounds when this record was written (the machine routes about 1.6
-times slower than the one of run r35: the router's first seven passes took 66
-minutes at 14 threads, against 41). What it shows comes from its routing
-stage, before any ECO round, finished with the new final stage as a trial.
+6006cb2 to the one that adds this record). Its ``bp_core`` has not passed its
+route ECO rounds: round 4's detailed route did not converge (see the section
+on the main chain). The machine routes about 1.6 times slower than the one of
+run r35 (the router's first seven passes took 66 minutes at 14 threads,
+against 41). Its timing with fill comes from its routing stage, before any
+ECO round, finished with the new final stage as a trial.
 
 What the flow now does
 ----------------------
@@ -184,14 +185,95 @@ tripled the session failed (setup -19.131 ns, 5,574 pins over slew), as it
 must. Since the trial's ``bp_core`` fails in any case, that shows the verdict
 and the exit status, not a margin.
 
+Route ECO rounds of the main chain
+----------------------------------
+
+The main chain (``make BP_CORE_ROUTE_ECO=7 bp_core-views
+bp_core-fill-timing``, flow of commit 2f87e49, 14 router threads) went on
+from the routing stage through rounds 1 to 3 and stopped inside round 4's
+detailed route, where the router did not converge. Rounds 1 to 3 repair on
+wires extracted without fill, as the default chain does; only round 7 reads
+the fill. Readings are the repair sessions' own, with the scan controls held
+low (``func``) at slow; "estimated" is the session's reading after repair,
+with the changed nets estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before repair: setup, TNS, hold (ns)
+     - Estimated after repair (ns)
+     - Changes (cells added, resized; nets routed again)
+     - Detailed route, later passes, antenna step
+   * - 1
+     - -2.001, -501.870, -0.827
+     - -0.037, hold +0.150
+     - 1,298 added (22 register and 10 SRAM clock buffers among them), 212
+       resized; 3,306 nets
+     - 64 violations after nine passes (40 minutes), 27 after passes 10 to
+       15 (10 minutes), 20 after the antenna step (45 minutes, of which the
+       last three passes took 13 minutes each on one thread)
+   * - 2
+     - -0.660, -11.976, -0.244
+     - +0.218, hold +0.150
+     - 525 added, 51 resized; 1,319 nets (21 of them for round 1's
+       violations)
+     - 20 after nine passes (36 minutes), 0 after pass 12, 0 after the
+       antenna step
+   * - 3
+     - -0.591, -4.044, +0.148
+     - +0.237, hold +0.150
+     - 11 added, 25 resized; 162 nets
+     - 0 after nine passes (25 minutes), 0, 0
+   * - 4
+     - -0.831, -3.903, +0.093
+     - +0.155 after the extracted repair, hold +0.150
+     - 94 added (40 buffers of the extracted repair, 53 hold buffers, 1 of
+       ``repair_design``), 11 resized; 211 nets
+     - not converged: 95 violations after pass 3 (15 minutes), 58 after pass
+       4 (85 minutes on one thread); pass 5 stood at 58 after more than 30
+       minutes, on one thread, when the run was stopped
+
+Round 3's own changes, judged on placement estimates at +0.237 ns, read
+-0.831 ns once routed and extracted (the weakness that round 4's extracted
+repair exists for, first seen in run r31). Round 4's extracted repair then
+buffered 35 links of the crossbar's read-return chain (``u_xbar/g_row[0..3]``
+gates driving ``ret_data`` and ``chain_data``) and 5 other drivers, each with
+an ``sg13g2_buf_4`` beside its driver.
+
+Where round 4's route stuck: the same routed input, detailed-routed again in
+a session of its own to the end of pass 3 with its violation report written
+(``detailed_route -droute_end_iter 3 -output_drc``, 12 threads), gave the
+same 95 violations (77 shorts, 18 spacing). All lie in the centre column (x
+900 to 1,100 um), in clusters at y 1,000 to 1,300 and 400 to 500 um. Two
+nets hold 38 of them: ``u_xbar/chain_data[460]`` (``xfix_buffer_40`` at
+(983, 1334) um to ``g_row[2].u_row/_630_`` at (985, 990) um) and
+``u_xbar/g_row[2].u_row/_366_`` (``xfix_buffer_29`` at (974, 1346) um to
+``g_row[2].u_row/_893_`` at (975, 881) um). Each is a link of 350 to 465 um
+down the column, whose guide is one global-routing cell (7.2 um) wide on
+Metal4 for most of its length, and each shorts the supply's Metal4 at every
+second row (pitch 7.56 um) along that guide. The rest are shorts and spacing
+between the column's other nets near them (Metal2 37, Metal3 6, Metal4 45,
+Metal5 7 in all). Why the guides of the round's global route (which routes
+the whole design with no wires in place, ``route_eco_guides.tcl``) put these
+links on that track was not traced. Round 7, whose extracted repair buffers
+the same chain on the fill's wires, will meet the same column.
+
 Not run
 -------
 
-- Route ECO rounds 1 to 5 of this run, round 7 whole, and ``bp_core``'s final
-  stage on them; ``bp_core``'s full sign-off with its fill; the top on those
-  views and its sign-off.
-- The chip's DRC with ``bp_core``'s own fill (density windows over
-  ``bp_core`` and the spacing between its fill and the top's at its edge).
+- Route ECO round 4 to its end, round 5, round 7 whole, and ``bp_core``'s
+  final stage on them; ``bp_core``'s full sign-off with its fill; the top on
+  those views and its sign-off.
+- The chip's DRC with ``bp_core``'s own fill as a whole. Sign-off's DRC of
+  the trial's chip GDS (``--only drc``) was started twice beside the main
+  chain's route ECO rounds and stopped both times when the machine's free
+  memory fell under 3.5 GB (the extra rules' part 0 alone held 21 GB). Its
+  density deck had ended before the second stop (2,418 s) and found no marker,
+  windowed rules included: Activ 36.46%, GatPoly 16.76%, Metal1 42.00%,
+  Metal2 40.69%, Metal3 43.09%, Metal4 45.78%, Metal5 46.68%, TopMetal1
+  45.96%, TopMetal2 36.21% over the chip. The spacing between ``bp_core``'s
+  fill and the top's at its edge (the extra rules' part 5) was not judged.
 
 DRC of the trial's ``bp_core``
 ------------------------------

@@ -158,8 +158,16 @@ Open:
   - has a seventh route ECO round that repairs setup on wires extracted with
     that fill (`BP_CORE_ROUTE_ECO=7`, not the default).
 
-  Run r36 builds this flow from a clean checkout; it had not passed its route
-  ECO rounds when these figures were written. Its routing stage, finished
+  Run r36 builds this flow from a clean checkout. Its main chain (flow of
+  commit 2f87e49) passed route ECO rounds 1 to 3 with no routing violation
+  left, and stopped in round 4, whose detailed route did not converge: 95
+  violations after pass 3, 58 after pass 4, which took 85 minutes on one
+  thread. The 95 (read again in a session of its own that stopped after pass
+  3) lie in the crossbar column, 38 of them on two links of the
+  read-return chain that the round's extracted repair buffered beside their
+  drivers; each runs 350 to 465 um down the column on a Metal4 guide one
+  routing cell wide and shorts the supply's Metal4 at every second row. Round
+  7 buffers the same chain. Its routing stage, finished
   with the new final stage as a trial (`BP_CORE_ROUTE_ECO=0`), with the top
   built on its views to a filled GDS, ran every new step: on it
   `fill_timing.tcl` without fill reads exactly what sign-off reads (-2.001
@@ -172,8 +180,11 @@ Open:
   block). Round 7's repair session alone, on the same trial, took setup
   with fill from -2.063 to +0.010 ns in its own reading before routing, and
   left hold at -0.882 ns at slow, since it repairs no hold. Not run yet: route
-  ECO rounds with fill (round 7 whole), `bp_core`'s full sign-off with its fill,
-  the top on those views, and the chip's DRC with `bp_core`'s own fill. The
+  ECO rounds 4 and 5 to their end, round 7 whole, `bp_core`'s full sign-off
+  with its fill, the top on those views, and the chip's DRC with `bp_core`'s
+  own fill as a whole: on the trial's chip GDS only the density deck ended
+  (no marker; Activ 36.46%, every metal 36% to 47%), since sign-off's DRC
+  beside the route ECO rounds ran out of memory and was stopped. The
   Activ and GatPoly fill lies below Metal1, where the extraction rules have no
   layer, and stays out of every parasitics file.
 
