@@ -259,6 +259,14 @@ the whole design with no wires in place, ``route_eco_guides.tcl``) put these
 links on that track was not traced. Round 7, whose extracted repair buffers
 the same chain on the fill's wires, will meet the same column.
 
+A probe on that pass-3 database, not part of the flow: the wires of the 33
+signal nets named in the 95 violations were taken off, an incremental global
+route with every other wire in place gave them new guides, and the detailed
+route (8 threads) went 974, 200 and 60 violations over passes 0 to 3 (7
+minutes); pass 4 then stood at 45 violations on one thread for over 15
+minutes when this record was written. Guides that see the routed wires
+lessen the violations but, for these nets alone, do not clear the column.
+
 Not run
 -------
 
