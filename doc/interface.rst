@@ -290,7 +290,8 @@ effect in the core within 8 ``core_clk`` cycles after the 32nd rising edge of
 ``spi_sclk``, even if ``spi_cs_n`` rises right after that edge. A frame that
 ends before its 32nd edge is ignored. Frames may follow each other with
 ``spi_cs_n`` high for at least 100 ns. A frame that ends while the core is in
-reset is ignored, and a read then returns zero. Reserved bits read as zero,
+reset is ignored. ``spi_miso`` is low from the fall of ``rst_n``, so a read
+returns zero in every bit that follows it. Reserved bits read as zero,
 and writes to read-only registers and to unused addresses are ignored.
 
 Registers
