@@ -15,6 +15,14 @@
 # Candidates are the drivers on paths under the slack target, the drivers of nets over their slew limit, and the
 # pins over their capacitance limit, at the corner that binds.
 #
+# A buffer or a larger size only counts where the cell can stand: a buffer judged beside its driver that the
+# legalizer then puts far off makes the driver's short net long and the path slower than before. In run r36, round
+# 7's repair read +0.158 ns at slow with 20 buffers, 5 of which the session's placement step put 120 to 166 um from
+# their drivers (no free site nearer, in the bottom of the centre column), and the routed database read -0.158 ns
+# on a path through two of them. With ROUTE_ECO_FIX_MAX_MOVE (um) set, each pass therefore legalizes its new
+# buffers and resized cells with every other cell held, takes back each buffer and size that moved farther than
+# that from where it was judged, and leaves that driver alone for the rest of the step.
+#
 # Two settings narrow the step, so that a round repeats a build or touches only what it must:
 # - ROUTE_ECO_FIX_MACROS = 0 looks pins over a limit up by an escaped pattern alone, which does not find a macro's
 #   bus pin (A_DOUT[63]), as the step did when round 4 of run r32 was built; round 4 keeps that, so that it builds
@@ -38,6 +46,14 @@ namespace eval xfix {
   variable here [file dirname [file normalize [info script]]]
   variable macros [expr {[info exists ::env(ROUTE_ECO_FIX_MACROS)] ? $::env(ROUTE_ECO_FIX_MACROS) : 1}]
   variable scope [expr {[info exists ::env(ROUTE_ECO_FIX_SCOPE)] ? $::env(ROUTE_ECO_FIX_SCOPE) : "all"}]
+  variable max_move [expr {[info exists ::env(ROUTE_ECO_FIX_MAX_MOVE)] ? $::env(ROUTE_ECO_FIX_MAX_MOVE) : ""}]
+  if {$max_move ne "" && (![string is double -strict $max_move] || $max_move <= 0)} {
+    error "xfix: ROUTE_ECO_FIX_MAX_MOVE is $max_move, not a distance in um"
+  }
+  # Drivers whose buffer or size was taken back, and the cells that this pass resized: name {master x y sta_name}
+  variable left_alone {}
+  variable pass_resized [dict create]
+  variable dropped 0
   if {$scope ni {all macro_limits}} {
     error "xfix: ROUTE_ECO_FIX_SCOPE is $scope, not all or macro_limits"
   }
@@ -76,8 +92,8 @@ proc xfix::score { } {
 
 proc xfix::state { label } {
   lassign [score] wns tns
-  puts [format "xfix %s: setup %.3f ns, tns %.3f ns, resized %d, buffered %d" $label [sta::time_sta_ui $wns] \
-    [sta::time_sta_ui $tns] $xfix::resized $xfix::buffered]
+  puts [format "xfix %s: setup %.3f ns, tns %.3f ns, resized %d, buffered %d, taken back %d" $label \
+    [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] $xfix::resized $xfix::buffered $xfix::dropped]
 }
 
 # The liberty cell's family and size: sg13g2_nand2_1 is {sg13g2_nand2 1}
@@ -134,6 +150,9 @@ proc xfix::changeable { pin_name } {
   set instance [file dirname $pin_name]
   set inst [db_inst $instance]
   if {$inst eq "NULL" || ([$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock])} {
+    return 0
+  }
+  if {[$inst getName] in $xfix::left_alone} {
     return 0
   }
   set term [$inst findITerm [file tail $pin_name]]
@@ -246,6 +265,10 @@ proc xfix::try_sizes { instance must_fix } {
   replace_cell $cell_object $best
   if {$best ne $cell} {
     incr xfix::resized
+    set inst [db_inst $instance]
+    if {![dict exists $xfix::pass_resized [$inst getName]]} {
+      dict set xfix::pass_resized [$inst getName] [list $cell {*}[$inst getLocation] $instance]
+    }
     return 1
   }
   return 0
@@ -268,7 +291,7 @@ proc xfix::driver_violations { instance } {
 }
 
 # Put a buffer beside a driver: the buffer's output takes the driver's net, the driver a new net to the buffer
-proc xfix::buffer { pin_name requests } {
+proc xfix::buffer { pin_name } {
   variable buffer_cell
   set block [ord::get_db_block]
   set instance [file dirname $pin_name]
@@ -306,7 +329,88 @@ proc xfix::buffer { pin_name requests } {
   $term connect $short
   [$buffer findITerm A] connect $short
   [$buffer findITerm X] connect $net
-  puts $requests [join [list $net_name $pin_name $name/X $buffer_cell] " "]
+  return [list $name [join [list $net_name $pin_name $name/X $buffer_cell] " "]]
+}
+
+# Take a buffer back: its driver drives the net again, and the short net goes
+proc xfix::unbuffer { name } {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set net [[$buffer findITerm X] getNet]
+  set short [[$buffer findITerm A] getNet]
+  set driver ""
+  foreach term [$short getITerms] {
+    if {[$term getInst] ne $buffer} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} {
+    error "xfix: buffer $name has no driver"
+  }
+  odb::dbInst_destroy $buffer
+  $driver disconnect
+  $driver connect $net
+  odb::dbNet_destroy $short
+  incr xfix::buffered -1
+  incr xfix::dropped
+  lappend xfix::left_alone [[$driver getInst] getName]
+}
+
+# Legalize this pass's new buffers and resized cells with every other cell held (the fill cells go first, as the
+# session's own placement step removes them), and take back each one that moved farther than max_move from where it
+# was judged. Returns the buffers that stay.
+proc xfix::settle { buffers } {
+  variable max_move
+  set block [ord::get_db_block]
+  set um [$block getDbUnitsPerMicron]
+  set moving [dict create]
+  foreach name $buffers {
+    dict set moving $name [[$block findInst $name] getLocation]
+  }
+  dict for {name entry} $xfix::pass_resized {
+    dict set moving $name [lrange $entry 1 2]
+  }
+  if {[dict size $moving] == 0} {
+    return $buffers
+  }
+  remove_fillers
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set kept {}
+  dict for {name location} $moving {
+    set inst [$block findInst $name]
+    lassign $location x0 y0
+    lassign [$inst getLocation] x y
+    set move [expr {(abs($x - $x0) + abs($y - $y0)) / double($um)}]
+    if {$move <= $max_move} {
+      if {$name in $buffers} {
+        lappend kept $name
+      }
+      continue
+    }
+    if {$name in $buffers} {
+      puts [format "xfix: %s taken back, legalized %.1f um from its driver" $name $move]
+      unbuffer $name
+    } else {
+      lassign [dict get $xfix::pass_resized $name] master - - instance
+      puts [format "xfix: %s back to %s, legalized %.1f um from its place" $instance $master $move]
+      replace_cell [get_cells [escape $instance]] $master
+      $inst setLocation $x0 $y0
+      incr xfix::resized -1
+      incr xfix::dropped
+      lappend xfix::left_alone $name
+    }
+  }
+  return $kept
 }
 
 proc xfix::run { spef reader } {
@@ -319,6 +423,7 @@ proc xfix::run { spef reader } {
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set buffers {}
     set changed 0
+    set xfix::pass_resized [dict create]
     # Electrical first: drivers of nets over a limit
     foreach pin_name [electrical_drivers] {
       if {![changeable $pin_name]} {
@@ -359,18 +464,30 @@ proc xfix::run { spef reader } {
     }
     state "pass $pass, sizes"
     set buffers [lsort -unique $buffers]
-    if {$buffers ne {}} {
+    set lines [dict create]
+    foreach pin_name $buffers {
+      dict set lines {*}[buffer $pin_name]
+    }
+    if {$xfix::max_move ne ""} {
+      set dropped $xfix::dropped
+      set kept [settle [dict keys $lines]]
+      set lines [dict filter $lines script {name line} { expr {$name in $kept} }]
+      if {$xfix::dropped > $dropped} {
+        state "pass $pass, [expr {$xfix::dropped - $dropped}] taken back"
+      }
+    }
+    if {[dict size $lines] > 0} {
       set requests_file [file rootname $spef].xfix$pass.txt
       set requests [open $requests_file w]
-      foreach pin_name $buffers {
-        buffer $pin_name $requests
+      dict for {name line} $lines {
+        puts $requests $line
       }
       close $requests
       set next [file rootname $spef].xfix$pass.spef
       exec python3 $xfix::here/spef_driver.py $current $next $requests_file >@ stdout
       {*}$reader $next
       set current $next
-      state "pass $pass, [llength $buffers] buffers"
+      state "pass $pass, [dict size $lines] buffers"
     }
     if {$changed == 0 && $buffers eq {}} {
       break

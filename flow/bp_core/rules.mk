@@ -300,9 +300,13 @@ $(BP_CORE_FILL_RULES): flow/common/fill_rules.py
 
 # A seventh round repairs setup on the extracted wires alone, as round 6 does, but extracts with the metal fill
 # that the finishing step draws (route_eco_repair.tcl, ROUTE_ECO_FILL_RULES), from round 5's database: round 5 was
-# repaired on wires extracted without fill.
+# repaired on wires extracted without fill. It keeps a buffer or a new size only where the cell stands within
+# 25 um of where it was judged (ROUTE_ECO_FIX_MAX_MOVE, extracted_fix.tcl explains): in run r36 its buffers that
+# the legalizer put 120 to 166 um from their drivers took the routed setup at slow from the repair's +0.158 ns to
+# -0.158 ns. Round 4 keeps the step as it was, so that it builds the database that its 3.3-hour detailed route made
+# in run r36 (its repair put 12 of 40 buffers 50 to 219 um from their drivers).
 $(eval $(call BP_CORE_ECO_RULE,$(BP_CORE)/route_eco7.odb,$(BP_CORE)/route_eco5.odb,7,ROUTE_ECO_EXTRACTED_FIX=1 \
-	ROUTE_ECO_REPAIR=0 ROUTE_ECO_FILL_RULES=$(abspath $(BP_CORE_FILL_RULES))))
+	ROUTE_ECO_REPAIR=0 ROUTE_ECO_FIX_MAX_MOVE=25 ROUTE_ECO_FILL_RULES=$(abspath $(BP_CORE_FILL_RULES))))
 $(BP_CORE)/route_eco7.odb: $(BP_CORE_FILL_RULES) flow/common/fill_lib.tcl
 
 # Extraction, final reports and the GDS with the SRAMs merged
