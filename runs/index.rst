@@ -491,7 +491,7 @@ the DRC count of the detailed router.
    * - r36
      - 0a5c638
      - ``bp_core``
-     - clean build to detailed route on a new machine; the routing stage's database finished with ``bp_core``'s own metal fill as a trial (no ECO round), parasitics with fill; the main chain's route ECO rounds 1 to 3 (flow of 2f87e49), round 4's detailed route not converged (95 violations after pass 3, 58 after pass 4)
+     - clean build to detailed route on a new machine; the routing stage's database finished with ``bp_core``'s own metal fill as a trial (no ECO round), parasitics with fill
      - -2.068 (with fill, slow; -2.001 without)
      - -574.537
      - -0.659 (with fill, fast)
@@ -499,6 +499,17 @@ the DRC count of the detailed router.
      - 4 router; DRC see record
      - not counted
      - not counted
+   * - r36
+     - 1b6beec
+     - ``bp_core``
+     - main chain: route ECO rounds 1 to 5 (flow of 2f87e49), round 7 repairing on wires extracted with the fill, keeping only buffers and sizes that stand within 25 um of where they were judged; final with its own fill; full sign-off with DRC: SIGNOFF PASS
+     - \+0.031 (with fill, slow; +0.096 sign-off without)
+     - 0.000
+     - \+0.143 (with fill, fast; +0.124 sign-off without)
+     - not reported
+     - 0 router; DRC passes
+     - 60,864
+     - 954,322
    * - r36
      - 0a5c638
      - ``berthoudpass``
@@ -548,7 +559,7 @@ Records
 - `r33 the top with strong buffers on bp_core's reset input <r33_top_reset_drive.rst>`_
 - `r34 bp_core's fifth route ECO round: the SRAM output buffered, two antenna diodes; bp_core signed off <r34_bp_core_fifth_eco.rst>`_
 - `r35 bp_core with the column trunk clock tree: core_clk spread met, bp_core 0.085 ns short <r35_bp_core_column_trunk.rst>`_
-- `r36 bp_core with its own metal fill, and parasitics with fill at both levels <r36_bp_core_metal_fill.rst>`_
+- `r36 bp_core with its own metal fill, and parasitics with fill at both levels; bp_core signed off after route ECO round 7 <r36_bp_core_metal_fill.rst>`_
 
 The output bank's switching was simulated outside the flow, in `Output bank
 switching with package inductance <sso_output_bank.rst>`_.

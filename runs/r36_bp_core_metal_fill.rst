@@ -14,12 +14,15 @@ against 2.507 ns on ``u_xbar/_09468_/A1``.
 
 This run builds the flow from a clean checkout on a new machine, with the fill
 in ``bp_core``'s own flow and parasitics with fill at both levels (commits
-6006cb2 to the one that adds this record). Its ``bp_core`` has not passed its
-route ECO rounds: round 4's detailed route did not converge (see the section
-on the main chain). The machine routes about 1.6 times slower than the one of
+6006cb2 to 1b6beec). Its main chain took ``bp_core`` through route ECO
+rounds 1 to 5 and round 7, which repairs on wires extracted with the fill,
+to its final stage with its own fill; ``bp_core``'s full sign-off on it
+passes (SIGNOFF PASS, every check with DRC), and the same database timed on
+its parasitics with fill passes in both modes at slow and fast (+0.031 ns of
+setup at slow). The machine routes about 1.6 times slower than the one of
 run r35 (the router's first seven passes took 66 minutes at 14 threads,
-against 41). Its timing with fill comes from its routing stage, before any
-ECO round, finished with the new final stage as a trial.
+against 41). A trial finished the routing stage, before any ECO round, with
+the new final stage, and measured what the fill alone changes.
 
 What the flow now does
 ----------------------
@@ -190,12 +193,15 @@ Route ECO rounds of the main chain
 
 The main chain (``make BP_CORE_ROUTE_ECO=7 bp_core-views
 bp_core-fill-timing``, flow of commit 2f87e49, 14 router threads) went on
-from the routing stage through rounds 1 to 3 and stopped inside round 4's
-detailed route, where the router did not converge. Rounds 1 to 3 repair on
-wires extracted without fill, as the default chain does; only round 7 reads
-the fill. Readings are the repair sessions' own, with the scan controls held
-low (``func``) at slow; "estimated" is the session's reading after repair,
-with the changed nets estimated from placement.
+from the routing stage through rounds 1 to 5 with no routing violation left
+after any round. Rounds 1 to 5 repair on wires extracted without fill, as the
+default chain does; only round 7 reads the fill. Readings are the repair
+sessions' own, with the scan controls held low (``func``) at slow;
+"estimated" is the session's reading after repair, with the changed nets
+estimated from placement. Round 4's antenna step was cut by the end of a
+session; it, the round's fill-cell step and the copy to ``route_eco4.odb``
+were then run from the rule's own commands (``make -n``), on the database
+that the round's later passes had written.
 
 .. list-table::
    :header-rows: 1
@@ -230,18 +236,26 @@ with the changed nets estimated from placement.
      - +0.155 after the extracted repair, hold +0.150
      - 94 added (40 buffers of the extracted repair, 53 hold buffers, 1 of
        ``repair_design``), 11 resized; 211 nets
-     - not converged: 95 violations after pass 3 (15 minutes), 58 after pass
-       4 (85 minutes on one thread); pass 5 stood at 58 after more than 30
-       minutes, on one thread, when the run was stopped
+     - 95 after pass 3 (15 minutes), 58 after passes 4 and 5 (85 and 68
+       minutes, each on one thread), 5 after pass 6, 0 after pass 8 (3 hours
+       18 minutes in all); 0 after pass 10; the antenna step repaired once
+       and left 0 (6 minutes)
+   * - 5
+     - -0.202, -0.452, +0.150
+     - no repair (no SRAM output over its limit)
+     - 4 antenna diodes; 2 nets
+     - 29 after pass 0, 0 after pass 1; 0; nothing to repair
 
 Round 3's own changes, judged on placement estimates at +0.237 ns, read
 -0.831 ns once routed and extracted (the weakness that round 4's extracted
 repair exists for, first seen in run r31). Round 4's extracted repair then
 buffered 35 links of the crossbar's read-return chain (``u_xbar/g_row[0..3]``
-gates driving ``ret_data`` and ``chain_data``) and 5 other drivers, each with
-an ``sg13g2_buf_4`` beside its driver.
+gates driving ``ret_data`` and ``chain_data``) and 5 other drivers with an
+``sg13g2_buf_4`` each, judged beside its driver; the session's placement step
+left 12 of the 40 between 50 and 219 um from their drivers (read on the final
+database), where no site was free nearer.
 
-Where round 4's route stuck: the same routed input, detailed-routed again in
+Where round 4's route slowed: the same routed input, detailed-routed again in
 a session of its own to the end of pass 3 with its violation report written
 (``detailed_route -droute_end_iter 3 -output_drc``, 12 threads), gave the
 same 95 violations (77 shorts, 18 spacing). All lie in the centre column (x
@@ -256,24 +270,118 @@ second row (pitch 7.56 um) along that guide. The rest are shorts and spacing
 between the column's other nets near them (Metal2 37, Metal3 6, Metal4 45,
 Metal5 7 in all). Why the guides of the round's global route (which routes
 the whole design with no wires in place, ``route_eco_guides.tcl``) put these
-links on that track was not traced. Round 7, whose extracted repair buffers
-the same chain on the fill's wires, will meet the same column.
+links on that track was not traced.
 
 A probe on that pass-3 database, not part of the flow: the wires of the 33
 signal nets named in the 95 violations were taken off, an incremental global
 route with every other wire in place gave them new guides, and the detailed
 route (8 threads) went 974, 200 and 60 violations over passes 0 to 3 (7
-minutes); pass 4 then stood at 45 violations on one thread for over 15
-minutes when this record was written. Guides that see the routed wires
-lessen the violations but, for these nets alone, do not clear the column.
+minutes); pass 4 then ran on one thread for about 30 minutes and left 42.
+Guides that see the routed wires lessen the violations but, for these nets
+alone, do not clear the column; the round's own route, left to run, cleared
+it in passes 6 to 8.
+
+Round 7 of the main chain
+-------------------------
+
+Round 7 repairs setup on wires extracted with the fill (182,944 shapes drawn
+in the repair session, taken off again before routing), from round 5's
+database. Its first build (flow of commit 2f87e49) read -0.276 ns, TNS
+-0.820 ns, hold +0.146 ns before repair, and +0.158 ns after: one size
+(``fanout7156``, ``sg13g2_buf_2`` to ``sg13g2_buf_8``) gave most of it, then
+20 buffers. Its route left no violation (695 after pass 0, 0 after pass 6),
+but ``make bp_core-fill-timing`` read **-0.158 ns** at slow (TNS -0.268 ns)
+on the final database with its fill, from ``u_xbar/g_bank[7].out_read`` to
+``u_release/out_word[7]``. On that path ``u_release/_3120_``
+(``sg13g2_a22oi_1``) at (1046.9, 260.8) um drove 42 fF to the round's
+``xfix_buffer_1001`` at (1043.5, 423.4) um (0.556 ns), which sat 5 um from
+round 4's ``xfix_buffer_2`` that the net had driven before, and added 0.352
+ns; ``xfix_buffer_1003`` did the same behind ``u_release/_5120_``. The
+session's placement step had put 5 of the 20 buffers 120 to 166 um from
+their drivers, and ``fanout7156`` 35 um from its place: ``u_release`` fills
+the foot of the centre column (picture below), and the legalizer found no
+free site nearer. The repair had judged each buffer beside its driver.
+
+The flow of commit 1b6beec legalizes each pass's new buffers and resized
+cells in the repair session itself, with every other cell held, and takes
+back every one that lands more than 25 um from where it was judged
+(``ROUTE_ECO_FIX_MAX_MOVE``, set for round 7 only; ``extracted_fix.tcl``).
+Round 7 built again with it:
+
+- the repair took back the same 5 buffers and three sizes (``fanout7156``
+  35.2 um, ``u_release/fanout6975`` 30.2 um, ``fanout7154`` 32.8 um), kept 16
+  buffers and 2 sizes, none more than 18.1 um from where it was judged, and
+  read +0.094 ns before routing; 36 nets routed again;
+- detailed route 635 violations after pass 0, 65 after pass 3, 5 after
+  passes 4 and 5, 0 after pass 6 (26 minutes); 0 after pass 10; no antenna
+  repair;
+- ``bp_core``'s fill, shapes kept per layer: Metal1 5,002, Metal2 13,470,
+  Metal3 6,127, Metal4 22,916, Metal5 113,133, TopMetal1 22,331 (182,979 in
+  all).
+
+``make bp_core-fill-timing`` on that final database, its parasitics with fill
+and the TopMetal2 sheet (``fill_timing.tcl``, every limit judged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Pins over slew, capacitance, fanout
+   * - ``func`` slow
+     - +0.031
+     - 0
+     - +0.339
+     - 0, 0, 0
+   * - ``func`` fast
+     - +2.813
+     - 0
+     - +0.143
+     - 0, 0, 0
+   * - ``shift`` slow
+     - +30.031
+     - 0
+     - +0.339
+     - 0, 0, 0
+   * - ``shift`` fast
+     - +32.813
+     - 0
+     - +0.150
+     - 0, 0, 0
+
+The worst setup path runs from ``u_xbar/g_bank[4].out_read`` to
+``u_release/out_word[7]``, the read-return chain of run r34's worst path.
+
+Picture: ``img/r36_bp_core_final.png``, the final ``bp_core`` of round 7 by
+first level of hierarchy (fill not drawn).
+
+Sign-off of ``bp_core`` after round 7
+-------------------------------------
+
+``signoff run signoff/bp_core.toml -j 4 --record`` on that final database and
+its GDS with fill (57 minutes): **SIGNOFF PASS bp_core**, 28 checks passed;
+not applicable: frozen, rebuilt, levels, goals, faults, record. Its figures
+(``runs/signoff.csv``): setup +0.096 ns at slow and hold +0.124 ns at fast on
+sign-off's own extraction, which leaves the fill out; power 63.14 mW; cell
+area 954,322 um2; wire 5.226 m. DRC passed in 3,312 s (the SRAMs are the
+kit's black boxes; density is not checked on a block). The mutant check
+passes (2 of 2 items; its notes list the five survivors that the
+BerthoudPass-HLA specification, section Results, lists with their reasons),
+and gate-level simulation passes 16 of 16 items. 60,864 standard cells are
+placed (the core cells other than ``sg13g2_fill*``, counted on the final
+database).
+
+Run r34's thin margins, read again on this database with fill
+(``fill_timing.tcl``, slow): setup +0.031 ns on the read-return chain, where
+run r34 had +0.028 ns without fill; no pin over its slew or capacitance
+limit.
 
 Not run
 -------
 
-- Route ECO round 4 to its end, round 5, round 7 whole, and ``bp_core``'s
-  final stage on them; ``bp_core``'s full sign-off with its fill; the top on
-  those views and its sign-off.
-- The chip's DRC with ``bp_core``'s own fill as a whole. Sign-off's DRC of
+- The chip's DRC on the trial with ``bp_core``'s own fill as a whole. Sign-off's DRC of
   the trial's chip GDS (``--only drc``) was started twice beside the main
   chain's route ECO rounds and stopped both times when the machine's free
   memory fell under 3.5 GB (the extra rules' part 0 alone held 21 GB). Its

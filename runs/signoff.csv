@@ -15,15 +15,15 @@ berthoudpass,setup_slack_ns,0.607274
 berthoudpass,synth_cells,9700
 berthoudpass,timed_endpoints,12144
 berthoudpass,wire_length_um,1.02908e+06
-bp_core,cell_area_um2,955761
+bp_core,cell_area_um2,954322
 bp_core,core_area_um2,4.4669e+06
 bp_core,die_area_um2,4.47048e+06
 bp_core,excepted_endpoints,0
 bp_core,exceptions,5
-bp_core,hold_slack_ns,0.115539
+bp_core,hold_slack_ns,0.123744
 bp_core,period_ns,10
-bp_core,power_mw,63.1613
-bp_core,setup_slack_ns,0.027721
+bp_core,power_mw,63.1439
+bp_core,setup_slack_ns,0.096125
 bp_core,synth_cells,44892
 bp_core,timed_endpoints,27472
-bp_core,wire_length_um,5.23166e+06
+bp_core,wire_length_um,5.22627e+06

@@ -311,9 +311,9 @@ $(BP_CORE)/route_eco7.odb: $(BP_CORE_FILL_RULES) flow/common/fill_lib.tcl
 
 # Extraction, final reports and the GDS with the SRAMs merged
 # BP_CORE_ROUTE_ECO is the number of the last ECO round on the routed database, 0 to 7 (round 7 follows round 5);
-# run r32 was built after four, run r34 after five (run r31 after three, run r30 after two; runs r22 and r24, from
-# another global route, after three and four)
-BP_CORE_ROUTE_ECO ?= 5
+# run r36 was built after seven, run r34 after five, run r32 after four (run r31 after three, run r30 after two;
+# runs r22 and r24, from another global route, after three and four)
+BP_CORE_ROUTE_ECO ?= 7
 ifeq ($(BP_CORE_ROUTE_ECO),0)
 BP_CORE_ROUTED := $(BP_CORE)/route.odb
 else

@@ -8,26 +8,24 @@ stream of 24-bit pixel pairs at 100 MHz. The chip has a pad ring and two levels:
 the chip top `berthoudpass` and the hardened partition `bp_core`, which holds the
 SRAMs and all logic that touches them.
 
-<img src="runs/img/r34_bp_core_final.png" width="320" alt="routed bp_core, run r34">
+<img src="runs/img/r36_bp_core_final.png" width="320" alt="routed bp_core, run r36">
 
 Both levels have been taken through every stage: `bp_core` routed in detail,
-written to GDS with its routed timing views, and signed off on its layout
-without fill; the top routed to
-a filled GDS with pad ring and seal ring on those views and signed off. The
-chip is **not signed off**, and neither is `bp_core` as the chip is made:
-run r34's sign-off of `bp_core` (SIGNOFF PASS, every check with DRC) judged
-its layout without metal fill, while the chip's GDS of that run drew the
-kit's metal fill over it, and no timing of `bp_core` read that fill. The flow
-now gives `bp_core` its own metal fill and times both levels' reports with
-their fill (commit 6006cb2 and later, run r36); no run of that flow has yet
-reached sign-off. On run r36's routing stage, finished with its fill as a
-trial before any route ECO round, the fill took `bp_core`'s worst setup
-slack at slow from -2.001 to -2.068 ns and hold from -0.827 to -0.885 ns, so
-run r34's margin of +0.028 ns cannot be taken as held with fill. The top
-(run r34) passes every check but the `tool:` row of routing, its level check
-included, and its DRC passes on the GDS with the chip's fill of that run.
-Flat timing across the levels passes without fill; the `core_clk` tree misses
-its insertion and skew (see the open items).
+given its own metal fill, written to GDS with its routed timing views, and
+signed off; the top routed to a filled GDS with pad ring and seal ring on
+those views. The chip is **not signed off**.
+
+- `bp_core` (run r36, after its seventh route ECO round, which repairs on
+  wires extracted with its fill): **SIGNOFF PASS**, every check with DRC,
+  its DRC on the GDS that holds its fill. Sign-off's own timing, whose
+  extraction leaves fill out, reads setup +0.096 ns at slow and hold +0.124
+  ns at fast. The same database timed on its parasitics with the fill (`make
+  bp_core-fill-timing`) passes in both modes at slow and fast: setup +0.031
+  ns at slow, hold +0.143 ns at fast, no pin over a slew, capacitance or
+  fanout limit.
+- The top on those views: see the open items for what its sign-off of run
+  r36 has shown.
+- The `core_clk` tree misses its insertion and skew (see the open items).
 
 The RTL is frozen at commit f79eb58. After it, one change was made, with its
 reason: every output pad became `sg13g2_IOPadOut16mA` (commit cc9d458, review
@@ -35,37 +33,37 @@ row S3, from the output-drive report of run r30).
 
 ## Targets and results
 
-Figures come from run r34 (flow of commit f1771ab), except where a row
-names run r35 or r36. Every timing figure of runs r34 and r35 was taken
-without metal fill in the parasitics (see the open items). Run r35 is the
-flow of commits 63a8551 and 56131fc with `BP_CORE_CLOCK_TREE=trunk
-BP_CORE_ROUTE_ECO=6`; run r36 is the flow of commits 6006cb2 to 0a5c638, not
-yet past its route ECO rounds. Run r34: `bp_core` after its
-fifth route ECO round, rounds 1 to 3 being run r31's and round 4 run r32's,
-with its full sign-off, DRC included; the top built again on its views and
-signed off without DRC, then its DRC alone on its GDS with the fill of
-commit b4b142d; and the project's reports (`make flat-timing
-clock-report lane-output-report output-drive-report ir-report wire-layers`)
-on their sign-off data. The output bank figures come from `make sso`
+Figures come from run r36, except where a row names another run. Run r36:
+`bp_core` built from a clean checkout through route ECO rounds 1 to 5 (flow
+of commit 2f87e49) and round 7 (commit 1b6beec), its final stage with its
+own metal fill, and its full sign-off with DRC; the top built from synthesis
+on its views to a filled GDS and its full sign-off (TOPSIGNOFF); and `make
+reports` (constraint check, lanes and output window, flat timing, `core_clk`
+tree, IR drop, signal layers, strict antennas) on both levels' parasitics
+with fill, each level's extraction with its fill as grounded neighbours.
+Sign-off's own timing leaves fill out; `make bp_core-fill-timing` and the
+reports read it. Run r34 (flow of commit f1771ab) is the run before the fill
+was timed; run r35 is the flow of commits 63a8551 and 56131fc with
+`BP_CORE_CLOCK_TREE=trunk BP_CORE_ROUTE_ECO=6`. The output bank figures come from `make sso`
 (commit e138620), and bench figures from the sign-off runs' benches with
 `LANE_FIFO_DEPTH` = 4.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 100 MHz at 1.08 V, 125 C | without fill, met at each level in sign-off: top +0.607 ns, `bp_core` +0.028 ns at slow; flat +0.028 ns, inside `bp_core` (`make flat-timing`). With fill not yet judged on a final database; on run r36's routing stage before any route ECO round the fill cost 0.067 ns of worst setup slack at slow (-2.001 to -2.068 ns) and 72.7 ns of total negative slack | r34; r36 |
-| Hold | slow and fast corners | without fill, met at both levels in sign-off: top +0.118 ns at fast, `bp_core` +0.116 ns at fast; flat +0.106 ns at fast in both modes | r34 |
-| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed: 4.084 ns and 1.176 ns at slow, 0.647 ns spread at fast (insertion 1.977 ns at fast met). With the clocking of run r35 (not the default, its `bp_core` not signed off): spread met, 0.362 ns at slow and 0.255 ns at fast; insertion 3.594 ns at slow, missed, and 1.661 ns at fast. All without fill; on run r36's trial the fill added 0.142 ns of insertion at slow (3.764 to 3.906 ns) | `make clock-report`, r34, r35 and r36 |
+| Core clock, setup | 100 MHz at 1.08 V, 125 C | met with fill: `bp_core` +0.031 ns at slow (`make bp_core-fill-timing`, both modes); flat +0.030 ns at slow, inside `bp_core` (`make flat-timing`). Sign-off, whose extraction leaves fill out: `bp_core` +0.096 ns, top TOPSETUP | r36 |
+| Hold | slow and fast corners | met with fill: `bp_core` +0.143 ns at fast; flat +0.132 ns at fast in both modes. Sign-off without fill: `bp_core` +0.124 ns at fast, top TOPHOLD | r36 |
+| `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed, with fill: 4.298 ns and 1.360 ns at slow, 0.729 ns spread at fast (insertion 2.065 ns at fast met); run r34 without fill: 4.084, 1.176 and 0.647 ns. With the clocking of run r35 (not the default, its `bp_core` not signed off, without fill): spread met, 0.362 ns at slow and 0.255 ns at fast; insertion 3.594 ns at slow, missed, and 1.661 ns at fast | `make clock-report`, r36 and r35 |
 | Port register skew (sign-off `clocks`) | at most 0.5 ns | met at both levels in sign-off | r34 |
-| Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | met: 1.131 ns widest (lane 2), insertion 1.650 to 1.932 ns at slow | `make lane-output-report`, r34 |
-| Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | met at both corners with the 16 mA pads: every pin settles at least 4.107 ns before and holds 3.849 ns after `out_clk` at slow, transitions up to 2.81 ns. With the whole south bank switching through 2 nH bond wires the outputs move by at most 0.13 ns (estimate) | `make lane-output-report`, r34; `make sso` |
+| Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | met with fill: 1.232 ns widest (lane 2), insertion 1.726 to 2.080 ns at slow | `make lane-output-report`, r36 |
+| Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | met at both corners with the 16 mA pads, with fill: every pin settles at least 3.965 ns before and holds 3.873 ns after `out_clk` at slow (4.421 and 4.270 ns at fast), transitions up to 2.81 ns. With the whole south bank switching through 2 nH bond wires the outputs move by at most 0.13 ns (estimate) | `make lane-output-report`, r36; `make sso` |
 | Release latency | at most 10 cycles | 9 | chip bench `latency` |
 | Tuple spacing `tuple_cycles` | at most 1,280 | 1,280 | chip bench `workload` |
 | Idle cycles `idle_cycles` | 0 | 0 | chip bench `workload` |
-| Starting utilization | 53% | 51.8% (the core is heightened to keep 100 um between `bp_core` and the keep-out) | `make ir-report` floorplan check, r34 |
-| Core aspect | 1.0 to 1.2 | 1.028 | `make ir-report` floorplan check, r34 |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5 at either level (`make wire-layers`) | r34 |
+| Starting utilization | 53% | 51.8% (the core is heightened to keep 100 um between `bp_core` and the keep-out) | `make ir-report` floorplan check, r36 |
+| Core aspect | 1.0 to 1.2 | 1.028 | `make ir-report` floorplan check, r36 |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5 at either level (`make wire-layers`) | r36 |
 | Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | met: VDD 0.871% (0.099% + 0.772%), VSS 0.787% (0.116% + 0.671%) | `make ir-report`, r34 |
-| Size | about 31,000 placed cells | 61,794 placed in `bp_core`, 14,301 at the top (fill, pads and macros aside); planned size corrected | r34 |
+| Size | about 31,000 placed cells | 60,864 placed in `bp_core` (run r36: core cells other than fill cells, on its final database), 14,301 at the top (run r34; fill, pads and macros aside); planned size corrected | r36, r34 |
 | Mutants | top 26 of 30 and 14 of 20; `bp_core` 85% | top 90% and 80% of control, met; `bp_core` 86.7% and 95% of control with its own bench (`bp_core_tb`), which is its main bench and what a release counts, met | r31; `bp_core` passes again in r34 |
 | Coverage | 90% of lines and branches | `bp_core` 96.1% and 94.7% with `bp_core_tb`; top 98.5% and 98.1% | r31; both pass again in r34 |
 
@@ -88,31 +86,30 @@ partition's edge, each seen to refuse a faulty input (flat timing and the
 `core_clk` report fails on run r33, and the antenna report on run r31; see
 below). The stricter antenna deck finds no marker on run r34's chip (`make
 antenna-strict`, 76 minutes), since round 5 put diodes on the two `bp_core`
-nets that it marked on run r31. `bp_core`'s layout without fill is signed off (run r34, every check with DRC: SIGNOFF
-PASS): setup (+0.028 ns at slow) and hold, slew and capacitance, DRC, LVS,
-routing (0 shorts, 0 rule violations, 0 opens), antennas, clocks, IR drop,
-power, equivalence, RTL, structure, crossings, exceptions, constraints,
-bench, coverage, mutants and gate-level simulation. The top (run r34, every
-check but DRC) passes everything but the `tool:` row of routing, with its
-LVS and its level check, which finds `bp_core`'s run passed. The chip's
-DRC, run alone on that GDS (2.7 hours), passes: density, wells, front end,
-back end and the extra rules (the bond pads' recommended exit length is not
-counted by sign-off). Flat timing
-across both levels passes in both modes at both corners (run r34, parasitics
-without fill). The chip
-draws 144.75 mW at typical, 63.16 mW of it in `bp_core` (run r34's
-sign-off).
+nets that it marked on run r31. `bp_core` with its own metal fill is signed
+off (run r36, after route ECO round 7, every check with DRC on its GDS with
+the fill: SIGNOFF PASS): setup (+0.096 ns at slow on sign-off's extraction
+without fill) and hold, slew and capacitance, DRC, LVS, routing (0 shorts,
+0 rule violations, 0 opens), antennas, clocks, IR drop, power, equivalence,
+RTL, structure, crossings, exceptions, constraints, bench, coverage, mutants
+and gate-level simulation; timed on its parasitics with the fill (`make
+bp_core-fill-timing`), it passes setup (+0.031 ns at slow), hold (+0.143 ns
+at fast) and every slew, capacitance and fanout limit in both modes at both
+corners. Flat timing across both levels, each with its fill, passes in both
+modes at both corners (run r36: setup +0.030 ns at slow, hold +0.132 ns at
+fast). TOPCLOSED
 
 Open:
 
-- `core_clk` from the pad: 4.084 ns and 1.176 ns at slow against 3.5 and 0.6
-  ns, 0.647 ns spread at fast (run r34, `make clock-report`).
-  Most of `bp_core`'s registers arrive at 2.85 to 3.25 ns, but its SRAM
-  clock pins and far bank registers come up to 4.03 ns, and the top's
-  registers, balanced to `bp_core`'s view, mostly after 3.7 ns. Inside
-  `bp_core` the SRAM pins hang on a separate macro tree whose long wires
-  cost 0.6 to 1.1 ns, and the buffers that the route ECO gave far registers
-  stand at the register, behind about 0.8 ns of wire.
+- `core_clk` from the pad: 4.298 ns and 1.360 ns at slow against 3.5 and 0.6
+  ns, 0.729 ns spread at fast (run r36, `make clock-report` with fill; run
+  r34 without fill: 4.084, 1.176 and 0.647 ns). `bp_core`'s registers
+  arrive from 2.545 ns at slow and its SRAM clock pins from 3.046 to 4.158
+  ns; the top's registers, balanced to `bp_core`'s view, from 2.775 to
+  4.298 ns. Inside `bp_core` the SRAM pins hang on a separate macro tree
+  whose long wires cost 0.6 to 1.1 ns, and the buffers that the route ECO
+  gave far registers stand at the register, behind about 0.8 ns of wire
+  (read on run r34's sign-off database).
 - The clocking of run r35 (`make BP_CORE_CLOCK_TREE=trunk
   BP_CORE_ROUTE_ECO=6`, not the default) builds `bp_core`'s tree as a trunk
   down the centre column with a tap in each channel and four in each band
@@ -141,52 +138,20 @@ Open:
   mutant bench could not start a test script ("Text file busy" from
   `prlimit`). The run again on the same commit passed all 7 steps. The race
   is inside the sign-off command, so a CI run can fail this way now and then.
-- Timing with metal fill. Run r34's timing of both levels, in sign-off and
-  in the reports, read parasitics without fill, while the chip's GDS carried
-  the kit's metal fill over `bp_core` and the chip's own and the kit's fill
-  over the top. The flow now (commit 6006cb2):
-  - gives `bp_core` its own metal fill on Metal1 to TopMetal1 after its last
-    route ECO round (`flow/bp_core/fill.tcl`), which the chip's fill keeps
-    off;
-  - extracts each level with its fill as grounded neighbours
-    (`flow/common/fill_parasitics.tcl`), since the extraction of the flow and
-    of sign-off leaves fill out; `bp_core`'s routed views, and the flat
-    timing, clock and lane reports, read those parasitics;
-  - times the final `bp_core` on them in both modes at slow and fast with
-    its slew, capacitance and fanout limits (`make bp_core-fill-timing`), in
-    place of sign-off's timing, which cannot read fill;
-  - has a seventh route ECO round that repairs setup on wires extracted with
-    that fill (`BP_CORE_ROUTE_ECO=7`, not the default).
-
-  Run r36 builds this flow from a clean checkout. Its main chain (flow of
-  commit 2f87e49) passed route ECO rounds 1 to 3 with no routing violation
-  left, and stopped in round 4, whose detailed route did not converge: 95
-  violations after pass 3, 58 after pass 4, which took 85 minutes on one
-  thread. The 95 (read again in a session of its own that stopped after pass
-  3) lie in the crossbar column, 38 of them on two links of the
-  read-return chain that the round's extracted repair buffered beside their
-  drivers; each runs 350 to 465 um down the column on a Metal4 guide one
-  routing cell wide and shorts the supply's Metal4 at every second row. Round
-  7 buffers the same chain. Its routing stage, finished
-  with the new final stage as a trial (`BP_CORE_ROUTE_ECO=0`), with the top
-  built on its views to a filled GDS, ran every new step: on it
-  `fill_timing.tcl` without fill reads exactly what sign-off reads (-2.001
-  ns), and with fill -2.068 ns; flat, the fill moves `core_clk`'s insertion
-  at slow from 3.764 to 3.906 ns and `shift` setup from 15.156 to 14.679 ns,
-  and the lanes and output window still pass. `make
-  bp_core-fill-timing-fails` refused tripled capacitance. Sign-off's DRC of
-  the trial's `bp_core` GDS with its fill passes (`--only drc`, every deck to
-  its end, every metal fill rule among them; density is not checked on a
-  block). Round 7's repair session alone, on the same trial, took setup
-  with fill from -2.063 to +0.010 ns in its own reading before routing, and
-  left hold at -0.882 ns at slow, since it repairs no hold. Not run yet: route
-  ECO rounds 4 and 5 to their end, round 7 whole, `bp_core`'s full sign-off
-  with its fill, the top on those views, and the chip's DRC with `bp_core`'s
-  own fill as a whole: on the trial's chip GDS only the density deck ended
-  (no marker; Activ 36.46%, every metal 36% to 47%), since sign-off's DRC
-  beside the route ECO rounds ran out of memory and was stopped. The
-  Activ and GatPoly fill lies below Metal1, where the extraction rules have no
-  layer, and stays out of every parasitics file.
+- Metal fill in the timing: each level is timed with its fill as grounded
+  neighbours (`flow/common/fill_parasitics.tcl`), since the extraction of
+  the flow and of sign-off leaves fill out; sign-off's own timing therefore
+  still reads parasitics without fill, and `make bp_core-fill-timing` and the
+  reports stand in for it with fill. `bp_core`'s parasitics take a grounded
+  TopMetal2 sheet over the whole partition as a bound for what the top draws
+  there. The Activ and GatPoly fill lies below Metal1, where the extraction
+  rules have no layer, and stays out of every parasitics file.
+- The route ECO's extracted repair keeps a buffer or a new size only where
+  the legalizer leaves it within 25 um of where it was judged in round 7
+  alone (`ROUTE_ECO_FIX_MAX_MOVE`). Round 4 runs as before, so that it
+  rebuilds its database; its repair left 12 of its 40 buffers 50 to 219 um
+  from their drivers, which the later rounds' extracted repairs read as
+  routed. TOPOPEN
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff.csv`
 holds the figures that the sign-off of `bp_core` and the top (run r34)
