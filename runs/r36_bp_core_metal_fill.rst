@@ -157,6 +157,71 @@ lane 2; lane insertion 1.714 to 2.073 ns at slow). The top's own sign-off
 (``--only parasitics,slack``, without fill) read setup +0.549 ns and hold
 +0.069 ns on these views.
 
+The top on round 7's views
+--------------------------
+
+The top was built again from synthesis on the views of round 7's
+``bp_core`` (``make berthoudpass-gds BP_CORE_DIR=build/bp_core/final``, flow
+of commit 1b6beec, 4 threads, beside ``bp_core``'s sign-off, 31 minutes): its
+route ECO made the two buffers back from ``u_core/rst_n`` ``sg13g2_buf_8``
+and added one delay cell for hold, and ended with no routing violation and no
+net over the antenna ratio; 14,251 standard cells (660 of them antenna
+diodes), 301,597 um2. The chip's GDS holds 679,768 fill shapes outside
+``bp_core`` (Metal1 149,452, Metal2 114,780, Metal3 121,781, Metal4 126,547,
+Metal5 132,278, TopMetal1 19,561, TopMetal2 15,369), and ``bp_core``'s own
+182,979 inside it.
+
+``signoff run signoff/berthoudpass.toml -D bp_core_dir=build/bp_core/final
+-j 3 --record``, every check, started after ``bp_core``'s run had passed.
+After 1.5 hours every check but DRC, gate-level simulation, mutants and the
+level check had ended, and each passed but routing's
+``top_layer`` ``tool:`` row (tried again, same result: the 97 ports' bond
+pads on TopMetal2 counted as nets above Metal5):
+
+- setup +0.510 ns at slow (``u_out/out_data[23]`` to ``out_data[23]``) and
+  hold +0.096 ns at fast (``scan_in[3]`` to ``u_spi/counter[138]``), on
+  sign-off's extraction without fill; ``shift`` +14.840 ns and +0.096 ns;
+- LVS (``bp_core`` taken from its passing run), IR drop, power, crossings,
+  equivalence, RTL, bench, coverage, structure, placement, grid, macros,
+  antennas, electrical limits, clocks, constraints and exceptions.
+
+Its chip DRC, on the GDS with ``bp_core``'s own fill, the chip's fill and the
+seal ring, was still running when this record was written: the density deck
+(2,738 s), the wells deck and the extra rules' parts 1, 2, 3 and 5 had
+ended, not yet judged by the run; the kit's main deck and the extra rules'
+parts 0 and 4 were running. The run therefore gave no verdict, and
+``runs/signoff.csv`` keeps run r34's figures for the top. Gate-level
+simulation, mutants and the level check had not started in it, since its
+three jobs were taken by the DRC decks; a run of their own
+(``--only coverage,mutants,gatesim,levels -j 4``) passed all four: gate-level
+simulation 24 of 24 items, mutants 2 of 2 (its notes list 7 survivors, 3 of
+all mutants and 4 of control logic), and the level check, which finds
+``bp_core``'s run passed.
+
+Reports on both levels' parasitics with fill
+--------------------------------------------
+
+``make reports`` (commit a15e8e1's flow), each level extracted with its fill:
+
+- flat timing passes in both modes at both corners: ``func`` setup +0.030
+  ns at slow (inside ``bp_core``), hold +0.132 ns at fast; ``shift`` setup
+  +14.324 ns at slow, hold +0.132 ns at fast; every driver has parasitics;
+- ``core_clk`` from the pad misses: insertion 4.298 ns at slow (at
+  ``u_lane0/lane_data[56]``), spread 1.360 ns at slow and 0.729 ns at fast;
+  insertion at fast 2.065 ns passes. At slow ``bp_core``'s 5,964 registers
+  arrive from 2.545 to 4.158 ns and its 10 SRAM clock pins from 3.046 to
+  4.158 ns, the top's 704 registers from 2.775 to 4.298 ns;
+- lanes: spread 1.012 to 1.232 ns (lane 2 widest), insertion 1.726 to
+  2.080 ns at slow; output window: every pin settles at least 3.965 ns
+  before ``out_clk`` and holds 3.873 ns after it at slow (4.421 and 4.270 ns
+  at fast), transitions up to 2.812 ns;
+- the floorplan checks, the constraint check of both levels and modes, and
+  the signal layers (no wire or via above Metal5 at either level) pass;
+- the summed IR report did not run: it reads the top's sign-off report,
+  which the unfinished run had not written (``bp_core`` alone: VDD 0.099%,
+  VSS 0.119%); the strict antenna deck on the chip's GDS was still running
+  when this record was written.
+
 Crossings
 ---------
 
@@ -381,6 +446,9 @@ limit.
 Not run
 -------
 
+- The top's sign-off run to its end: its chip DRC (the kit's main deck and
+  the extra rules' parts 0 and 4), its verdict and its recorded figures;
+  the summed IR report and the strict antenna deck on run r36's chip.
 - The chip's DRC on the trial with ``bp_core``'s own fill as a whole. Sign-off's DRC of
   the trial's chip GDS (``--only drc``) was started twice beside the main
   chain's route ECO rounds and stopped both times when the machine's free

@@ -23,8 +23,14 @@ those views. The chip is **not signed off**.
   bp_core-fill-timing`) passes in both modes at slow and fast: setup +0.031
   ns at slow, hold +0.143 ns at fast, no pin over a slew, capacitance or
   fanout limit.
-- The top on those views: see the open items for what its sign-off of run
-  r36 has shown.
+- The top on those views (run r36): every sign-off check that ended passes
+  but the `tool:` row of routing, among them setup (+0.510 ns at slow) and
+  hold (+0.096 ns at fast) on sign-off's extraction without fill, LVS, IR
+  drop and crossings; gate-level simulation, mutants and the level check,
+  which finds `bp_core`'s run passed, pass in a run of their own
+  (`--only`). Its DRC of the chip's GDS, with `bp_core`'s own fill in it,
+  had not ended when these figures were written, so the run gave no verdict
+  (see the open items).
 - The `core_clk` tree misses its insertion and skew (see the open items).
 
 The RTL is frozen at commit f79eb58. After it, one change was made, with its
@@ -37,10 +43,14 @@ Figures come from run r36, except where a row names another run. Run r36:
 `bp_core` built from a clean checkout through route ECO rounds 1 to 5 (flow
 of commit 2f87e49) and round 7 (commit 1b6beec), its final stage with its
 own metal fill, and its full sign-off with DRC; the top built from synthesis
-on its views to a filled GDS and its full sign-off (TOPSIGNOFF); and `make
+on its views to a filled GDS and its full sign-off, whose DRC had not ended
+when these figures were written (gate-level simulation, coverage, mutants
+and the level check also ran in a run of their own, `--only`); and `make
 reports` (constraint check, lanes and output window, flat timing, `core_clk`
-tree, IR drop, signal layers, strict antennas) on both levels' parasitics
-with fill, each level's extraction with its fill as grounded neighbours.
+tree, floorplan and signal layers; the summed IR drop and the strict antenna
+deck did not run to their end, see the open items) on both levels'
+parasitics with fill, each level's extraction with its fill as grounded
+neighbours.
 Sign-off's own timing leaves fill out; `make bp_core-fill-timing` and the
 reports read it. Run r34 (flow of commit f1771ab) is the run before the fill
 was timed; run r35 is the flow of commits 63a8551 and 56131fc with
@@ -50,8 +60,8 @@ was timed; run r35 is the flow of commits 63a8551 and 56131fc with
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 100 MHz at 1.08 V, 125 C | met with fill: `bp_core` +0.031 ns at slow (`make bp_core-fill-timing`, both modes); flat +0.030 ns at slow, inside `bp_core` (`make flat-timing`). Sign-off, whose extraction leaves fill out: `bp_core` +0.096 ns, top TOPSETUP | r36 |
-| Hold | slow and fast corners | met with fill: `bp_core` +0.143 ns at fast; flat +0.132 ns at fast in both modes. Sign-off without fill: `bp_core` +0.124 ns at fast, top TOPHOLD | r36 |
+| Core clock, setup | 100 MHz at 1.08 V, 125 C | met with fill: `bp_core` +0.031 ns at slow (`make bp_core-fill-timing`, both modes); flat +0.030 ns at slow, inside `bp_core` (`make flat-timing`). Sign-off, whose extraction leaves fill out: `bp_core` +0.096 ns, top +0.510 ns (`out_data[23]`) | r36 |
+| Hold | slow and fast corners | met with fill: `bp_core` +0.143 ns at fast; flat +0.132 ns at fast in both modes. Sign-off without fill: `bp_core` +0.124 ns at fast, top +0.096 ns | r36 |
 | `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed, with fill: 4.298 ns and 1.360 ns at slow, 0.729 ns spread at fast (insertion 2.065 ns at fast met); run r34 without fill: 4.084, 1.176 and 0.647 ns. With the clocking of run r35 (not the default, its `bp_core` not signed off, without fill): spread met, 0.362 ns at slow and 0.255 ns at fast; insertion 3.594 ns at slow, missed, and 1.661 ns at fast | `make clock-report`, r36 and r35 |
 | Port register skew (sign-off `clocks`) | at most 0.5 ns | met at both levels in sign-off | r34 |
 | Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | met with fill: 1.232 ns widest (lane 2), insertion 1.726 to 2.080 ns at slow | `make lane-output-report`, r36 |
@@ -62,10 +72,10 @@ was timed; run r35 is the flow of commits 63a8551 and 56131fc with
 | Starting utilization | 53% | 51.8% (the core is heightened to keep 100 um between `bp_core` and the keep-out) | `make ir-report` floorplan check, r36 |
 | Core aspect | 1.0 to 1.2 | 1.028 | `make ir-report` floorplan check, r36 |
 | Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5 at either level (`make wire-layers`) | r36 |
-| Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | met: VDD 0.871% (0.099% + 0.772%), VSS 0.787% (0.116% + 0.671%) | `make ir-report`, r34 |
-| Size | about 31,000 placed cells | 60,864 placed in `bp_core` (run r36: core cells other than fill cells, on its final database), 14,301 at the top (run r34; fill, pads and macros aside); planned size corrected | r36, r34 |
-| Mutants | top 26 of 30 and 14 of 20; `bp_core` 85% | top 90% and 80% of control, met; `bp_core` 86.7% and 95% of control with its own bench (`bp_core_tb`), which is its main bench and what a release counts, met | r31; `bp_core` passes again in r34 |
-| Coverage | 90% of lines and branches | `bp_core` 96.1% and 94.7% with `bp_core_tb`; top 98.5% and 98.1% | r31; both pass again in r34 |
+| Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | met: VDD 0.871% (0.099% + 0.772%), VSS 0.787% (0.116% + 0.671%); run r36's `bp_core` alone VDD 0.099%, VSS 0.119%, and the top's IR check passes in its sign-off, not summed (see the open items) | `make ir-report`, r34; r36 |
+| Size | about 31,000 placed cells | 60,864 placed in `bp_core` (core cells other than fill cells, on its final database), 14,251 at the top (fill, pads and `bp_core` aside, the top's flow report); planned size corrected | r36 |
+| Mutants | top 26 of 30 and 14 of 20; `bp_core` 85% | top 90% and 80% of control, met; `bp_core` 86.7% and 95% of control with its own bench (`bp_core_tb`), which is its main bench and what a release counts, met | r31; both pass again in r36 (the top in a run of its own, `--only`) |
+| Coverage | 90% of lines and branches | `bp_core` 96.1% and 94.7% with `bp_core_tb`; top 98.5% and 98.1% | r31; both pass again in r36 |
 
 ## What is closed and what is open
 
@@ -78,7 +88,8 @@ netlists, both levels' flows from synthesis to a filled GDS (`bp_core` with
 its own metal fill, the top with pad ring, seal ring and metal fill), the scan shift simulation
 through all four chains (`make scan-sim`), the four-state reset simulation in
 Icarus (`make fourstate`), the lane and output-window report on the routed
-top (met at both corners), the static IR drop summed per rail (met), the
+top (met at both corners), the static IR drop summed per rail (met, run
+r34), the
 output drive (review row S3: 16 mA pads, the lowest drive that meets the
 window with a full swing), and the project's reports of flat timing,
 `core_clk` tree, IR drop, routed signal layers and antennas across the
@@ -97,7 +108,12 @@ bp_core-fill-timing`), it passes setup (+0.031 ns at slow), hold (+0.143 ns
 at fast) and every slew, capacitance and fanout limit in both modes at both
 corners. Flat timing across both levels, each with its fill, passes in both
 modes at both corners (run r36: setup +0.030 ns at slow, hold +0.132 ns at
-fast). TOPCLOSED
+fast). The top on those views (run r36) passes every sign-off check that
+ended but the `tool:` row of routing, with its LVS and its level check; its
+DRC had not ended (see the open items). The chip's DRC with the chip's fill
+and the kit's fill over `bp_core` passed alone on run r34's GDS (2.7 hours).
+The chip draws 144.75 mW at typical, 63.16 mW of it in `bp_core` (run
+r34's sign-off; `bp_core`'s run r36 reads 63.14 mW).
 
 Open:
 
@@ -126,10 +142,10 @@ Open:
   crossbar's read-return chain. Its top passes every check but the level
   check (which reads that run) and the `tool:` row; the chip's DRC was not
   run on it. Until its `bp_core` is signed off, the flow's default stays the
-  stock tree of run r34, whose `bp_core` without fill is signed off.
+  stock tree, whose `bp_core` is signed off with its fill (run r36).
 - The top's routing check counts the 97 ports, whose pins are their bond pads
   on TopMetal2, as nets above Metal5 (a `tool:` row in `signoff/pending`,
-  tried again with signoff 1.6d on run r34); the project's own check of the
+  tried again with signoff 1.6d on runs r34 and r36); the project's own check of the
   routed wires (`make wire-layers`) stands in.
 - The output-window report judges 50% crossings only: timed with 4 mA pads
   it passes with transitions of 10.6 ns, longer than the period. The swing is
@@ -151,7 +167,18 @@ Open:
   alone (`ROUTE_ECO_FIX_MAX_MOVE`). Round 4 runs as before, so that it
   rebuilds its database; its repair left 12 of its 40 buffers 50 to 219 um
   from their drivers, which the later rounds' extracted repairs read as
-  routed. TOPOPEN
+  routed.
+- The top's sign-off of run r36 (`signoff run signoff/berthoudpass.toml`,
+  every check, 3 jobs) had passed every check that had ended, but the
+  `tool:` row, after 1.5 hours (gate-level simulation, mutants and the level
+  check waited behind the DRC decks and passed in a run of their own); the chip's DRC on the GDS with `bp_core`'s own fill, the
+  chip's fill and the seal ring was still running (the kit's main deck and
+  the extra rules' parts 0 and 4; the density, wells and other extra decks
+  had ended, not yet judged by the run) when these figures were written,
+  and the run's figures are not in `runs/signoff.csv`, which keeps run
+  r34's for the top. The project's summed IR report (`make ir-report`)
+  reads the top's run report, so it did not run on run r36 either; each
+  level's own IR check passes in sign-off.
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff.csv`
 holds the figures that the sign-off of `bp_core` and the top (run r34)
@@ -180,9 +207,9 @@ counting the steps that passed and failed, in about 15 minutes on 15 cores.
 | `make bp_core-place`, `make berthoudpass-place` | flow of one level through placement |
 | `make bp_core-grt` | `bp_core` through its clock tree, global route and antenna repair (`make bp_core-grt-report`: its slack and size) |
 | `make bp_core-route-start`, `make bp_core-route` | `bp_core`'s first seven detailed-route passes, then the router's later passes in rounds of four, each a session of its own (`route_round.tcl`), antenna repair and fill cells |
-| `make bp_core-route-eco` to `make bp_core-route-eco5` | a round of timing ECO on `bp_core`'s routed database: clock buffers for the SRAMs and far registers, repair on extracted parasitics scaled to each corner as sign-off scales them, the changes carried into the routed database, guides from a global route of the whole design, detailed routing, a round of later passes, antenna repair and fill (`BP_CORE_ROUTE_ECO` names the last round before the final stage, 0 to 7, 5 by default; rounds 6 and 7 follow round 5; rounds 1 to 4 also route again the nets that the stage before left in violation; round 4 repairs on the extracted wires alone; round 5 only buffers the SRAM outputs over their capacitance limit and puts antenna diodes on two named nets) |
+| `make bp_core-route-eco` to `make bp_core-route-eco5` | a round of timing ECO on `bp_core`'s routed database: clock buffers for the SRAMs and far registers, repair on extracted parasitics scaled to each corner as sign-off scales them, the changes carried into the routed database, guides from a global route of the whole design, detailed routing, a round of later passes, antenna repair and fill (`BP_CORE_ROUTE_ECO` names the last round before the final stage, 0 to 7, 7 by default; rounds 6 and 7 follow round 5; rounds 1 to 4 also route again the nets that the stage before left in violation; round 4 repairs on the extracted wires alone; round 5 only buffers the SRAM outputs over their capacitance limit and puts antenna diodes on two named nets) |
 | `make BP_CORE_CLOCK_TREE=trunk BP_CORE_ROUTE_ECO=6 ...` | the clocking of run r35: `bp_core`'s tree as a trunk down the centre column with 30 taps (`clock_trunk.tcl`), the top's register branches balanced to its clock gates, and a sixth route ECO round that repairs setup on the extracted wires alone |
-| `make BP_CORE_ROUTE_ECO=7 ...` | a seventh route ECO round after round 5 that repairs setup on wires extracted with the metal fill that the final stage draws |
+| `make bp_core-route-eco7` | the seventh route ECO round, after round 5, which repairs setup on wires extracted with the metal fill that the final stage draws and keeps a buffer or a new size only where it stands within 25 um of where it was judged; the default's last round (`BP_CORE_ROUTE_ECO`, 7 unless set) |
 | `make bp_core-final` | `bp_core`'s metal fill, final database, GDS, and parasitics with fill (`final.spef`; the flow's own extraction without fill is `final_no_fill.spef`) |
 | `make bp_core-fill-timing` | the final `bp_core` timed on its parasitics with fill, both modes at slow and fast, with its slew, capacitance and fanout limits (`bp_core-fill-timing-fails`: tripled capacitance, which it must refuse) |
 | `make berthoudpass-gds` | the top to a filled GDS with seal ring (`BP_CORE_DIR` names `bp_core`'s views), and the top's parasitics with the chip's fill (`final_fill.spef`) |
