@@ -219,8 +219,9 @@ Reports on both levels' parasitics with fill
   the signal layers (no wire or via above Metal5 at either level) pass;
 - the summed IR report did not run: it reads the top's sign-off report,
   which the unfinished run had not written (``bp_core`` alone: VDD 0.099%,
-  VSS 0.119%); the strict antenna deck on the chip's GDS was still running
-  when this record was written.
+  VSS 0.119%); the strict antenna deck on the chip's GDS, run beside the
+  top's DRC, reached the reports' one-hour time-out (``REPORT_TIMEOUT``) at
+  its TopMetal2 ratio and failed (run r34's took 76 minutes alone).
 
 Crossings
 ---------

@@ -178,7 +178,9 @@ Open:
   and the run's figures are not in `runs/signoff.csv`, which keeps run
   r34's for the top. The project's summed IR report (`make ir-report`)
   reads the top's run report, so it did not run on run r36 either; each
-  level's own IR check passes in sign-off.
+  level's own IR check passes in sign-off. The strict antenna deck (`make
+  antenna-strict`), run beside the top's DRC, reached the reports' one-hour
+  time-out and failed; it has not judged run r36's chip.
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff.csv`
 holds the figures that the sign-off of `bp_core` and the top (run r34)
