@@ -187,12 +187,13 @@ pads on TopMetal2 counted as nets above Metal5):
 
 Its chip DRC, on the GDS with ``bp_core``'s own fill, the chip's fill and the
 seal ring, was still running when this record was written: the density deck
-(2,738 s), the wells deck and the extra rules' parts 1, 2, 3 and 5 had
-ended, not yet judged by the run; the kit's main deck and the extra rules'
-parts 0 and 4 were running. The run therefore gave no verdict, and
+(2,738 s), the wells, front-end and back-end decks and the extra rules'
+parts 1, 2, 3 and 5 had ended, not yet judged by the run; the extra rules'
+parts 0 and 4 had run for 2.4 hours. The run therefore gave no verdict, and
 ``runs/signoff.csv`` keeps run r34's figures for the top. Gate-level
-simulation, mutants and the level check had not started in it, since its
-three jobs were taken by the DRC decks; a run of their own
+simulation (which then passed in it too, 24 of 24 items, at 8,604 s),
+mutants and the level check waited in it behind the DRC decks; a run of
+their own
 (``--only coverage,mutants,gatesim,levels -j 4``) passed all four: gate-level
 simulation 24 of 24 items, mutants 2 of 2 (its notes list 7 survivors, 3 of
 all mutants and 4 of control logic), and the level check, which finds
@@ -447,8 +448,8 @@ limit.
 Not run
 -------
 
-- The top's sign-off run to its end: its chip DRC (the kit's main deck and
-  the extra rules' parts 0 and 4), its verdict and its recorded figures;
+- The top's sign-off run to its end: its chip DRC (the extra rules' parts 0
+  and 4), its verdict and its recorded figures;
   the summed IR report and the strict antenna deck on run r36's chip.
 - The chip's DRC on the trial with ``bp_core``'s own fill as a whole. Sign-off's DRC of
   the trial's chip GDS (``--only drc``) was started twice beside the main

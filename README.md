@@ -172,9 +172,10 @@ Open:
   every check, 3 jobs) had passed every check that had ended, but the
   `tool:` row, after 1.5 hours (gate-level simulation, mutants and the level
   check waited behind the DRC decks and passed in a run of their own); the chip's DRC on the GDS with `bp_core`'s own fill, the
-  chip's fill and the seal ring was still running (the kit's main deck and
-  the extra rules' parts 0 and 4; the density, wells and other extra decks
-  had ended, not yet judged by the run) when these figures were written,
+  chip's fill and the seal ring was still running (the extra rules' parts 0
+  and 4, after 2.4 hours; the front-end, back-end, density, wells and other
+  extra decks had ended, not yet judged by the run) when these figures were
+  written,
   and the run's figures are not in `runs/signoff.csv`, which keeps run
   r34's for the top. The project's summed IR report (`make ir-report`)
   reads the top's run report, so it did not run on run r36 either; each
