@@ -911,6 +911,36 @@ listed below with the reason that no test reaches them.
    * - SRAM 3 read enable stuck at 1
      - Writes to SRAM 3 then also load the macro's output, which the crossbar uses only for the word that a read left there, captured before the next access can change it
 
+The top's sign-off draws its own mutants from the RTL of both levels and judges
+them with the 12 runs of the chip bench. Two checks were added for them. Run
+``row_errors`` sends one row of camera 2 at a 3 ns pixel clock, beyond the
+specified rate, so that write port 2 overflows. It expects bit 6 of ``ERROR``,
+the row's slot back on the free list, and the next row of camera 2 stored and
+paired. Run ``frame_wrap`` holds camera 1 at its quota of 10 slots in five
+rounds, each while four tuples are read, and takes ``DROP_CAM1`` to 2,400. The
+first check catches write port 2 keeping its discard after an overflow, and the
+second catches bit 11 of ``DROP_CAM1`` stuck at 0. With them the top's mutants
+are caught 28 of 30 over all modules and 17 of 20 in control logic (bars 26 and
+14), against 27 and 16 without them. The five survivors that remain are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Reason
+   * - Lane 3's synchronizer of read pointer bit 0 held in reset at its second stage
+     - The write side then reads bit 0 as 0, and uses it only for the FIFO's full flag, which then rises at three entries for two of the eight pointer values and never for four others. Entries are at least five pixel clocks apart, except that a word, a closing entry and a header can come within four. A read reaches the write side within six of its clocks, so at the specified rates, and in test mode, a write never finds more than two entries unread
+   * - Owner of the second free slot set to camera 0 in cycles in which fewer than two lanes take a slot
+     - The owner of a slot is read only when the release engine frees it, and it is written again in the cycle that grants the slot, so the owner of a free slot never reaches an output
+   * - A slot grant given although too few slots are free
+     - A lane asks for a slot only while its camera holds fewer than 10. When k lanes ask, their cameras hold at most 9 slots each and the others at most 10, so at least k of the 40 slots are free and every grant finds one
+   * - SRAM 5's write pointer set to the wrong lane after a grant
+     - It changes only the order in which the lanes write SRAM 5, which the pins show only through an overflow. The arbiter still grants a lane in every cycle with a write request and no read. At the specified rates the other three lanes and both reads fill at most 28 of any 40 cycles, so every lane is served before its four-entry queue fills. The overflow case of ``row_errors`` drives one lane alone
+   * - Write port 2 ending its discard one cycle after each overflow instead of at the next header
+     - The rest of the broken row then enters the queue behind the failed closing entry, and the port, idle after that entry, drops those words as before. From the RTL, the outcome differs only when the next header arrives in the cycle in which the closing entry finds room. The design then loses that header and the row behind it, while the mutant keeps the row, although the interface specification says that the port resumes at the next header. Only a pixel clock beyond the specified rate reaches that case, and no run does
+
 Placed timing is reported at the slow corner with ideal clocks, 5% derate,
 0.3 ns of setup uncertainty and the scan flip-flops in place. The figures
 come from run r03, at ``LANE_FIFO_DEPTH`` 4. The top is timed with

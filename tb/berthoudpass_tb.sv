@@ -534,6 +534,35 @@ module berthoudpass_tb;
     check_counters();
   endtask
 
+  // Camera 2 sends one row at a 3 ns pixel clock, beyond the specified rate, so that its
+  // words arrive faster than write port 2 can store them and the port overflows
+  task automatic write_port_overflow();
+    row_t lost;
+
+    note("camera 2 long row 500 at a 3 ns pixel clock overflows write port 2");
+    camera_period_ns[2] = 3.0;
+    queue_row(2, 1, 500);
+    wait_camera_idle(2);
+    camera_period_ns[2] = PCLK_NS;
+    #2000;
+
+    // The lane judges the row good, but the port closes it as bad and frees its slot,
+    // so it never waits for a partner. GOOD_CAM2 may count it either way.
+    lost = model.waiting[2][1].pop_back();
+    if (lost.row != 500) model.fail($sformatf("camera 2 row L%0d waits where L500 was expected", lost.row));
+    model.good_slack[2]++;
+    expect_register(REG_ERROR, 16'h0040, "ERROR after the overflow of write port 2");
+    expect_register(REG_FREE_SLOTS, 16'(SLOTS - model.waiting_total()), "FREE_SLOTS after the overflow");
+    spi_write(REG_ERROR, 16'h0040);
+    expect_register(REG_ERROR, 16'h0000, "ERROR after clearing the overflow bit");
+
+    note("write port 2 resumes at the next header, long and short row 500 pair");
+    queue_row(2, 1, 500);
+    queue_row(2, 0, 500);
+    wait_quiet();
+    check_counters();
+  endtask
+
   // Every kind of bad row, among rows that wait in neighbouring slots
   task automatic run_row_errors();
     spi_write(REG_FRAME_ROWS, 16'd1000);
@@ -557,6 +586,8 @@ module berthoudpass_tb;
     queue_row(3, 0, 2047);
     wait_quiet();
     check_counters();
+
+    write_port_overflow();
 
     // Each stub opens a row with a good header, and the next start code closes it as bad
     note("2,100 header-only rows on every camera take BAD_CAMn past 2,047");
@@ -642,6 +673,51 @@ module berthoudpass_tb;
     queue_stream(0, 107, 1, 0, 1, 720);
     queue_stream(1, 107, 1, 0, 0, 720);
     wait_quiet();
+    check_counters();
+
+    refused_rounds();
+  endtask
+
+  // Camera 1 keeps nine rows waiting that neither pair nor age out. In each round it pairs
+  // one more long row just after cameras 0, 2 and 3 form a tuple each, so it holds all ten
+  // slots while four tuples are read, and every header-only row it sends then is refused.
+  task automatic refused_rounds();
+    int refused_per_round;
+    refused_per_round = 480;
+
+    // Start from rst_n, so that no earlier row waits and FRAME_ROWS is 2048 again
+    note("rst_n, then camera 1 long rows 1023 to 1029 and short rows 0 and 1 wait");
+    pulse_reset(200);
+    #200;
+
+    // Send the short rows last. Every later long row lies more than half a frame after
+    // short row 0, so no commit frees a row of the other list.
+    for (int row = 1023; row < 1030; row++) queue_row(1, 1, row);
+    queue_row(1, 0, 0);
+    queue_row(1, 0, 1);
+    for (int cam = 0; cam < 4; cam++) if (cam != 1) queue_row(cam, 1, 10);
+
+    for (int round = 0; round < 5; round++) begin
+      align_cameras();
+      note($sformatf("round %0d: cameras 0, 2 and 3 pair row %0d, camera 1 pairs row %0d and is refused %0d times",
+                     round, 10 + round, 1023 + round, refused_per_round));
+      for (int cam = 0; cam < 4; cam++) if (cam != 1) queue_row(cam, 0, 10 + round);
+
+      // start camera 1 later, so that its tuple is read last
+      #300;
+      queue_row(1, 0, 1023 + round);
+      for (int stub = 0; stub < refused_per_round; stub++) camera_queue[1].push_back(make_row(1, 1, 1500 + stub % 50, ROW_STUB, 0));
+      for (int cam = 0; cam < 4; cam++) if (cam != 1) queue_row(cam, 1, 11 + round);
+
+      // refill the long list once camera 1's tuple has left, which also closes the last stub
+      wait_camera_idle(1);
+      while (model.tuples_held[1] != 0) @(posedge core_clk);
+      #1000;
+      queue_row(1, 1, 1030 + round);
+    end
+    wait_quiet();
+    note($sformatf("camera 1 refused %0d rows", model.drop[1]));
+    if (model.drop[1] < 2048) model.fail($sformatf("camera 1 refused only %0d rows, so DROP_CAM1 never passed 2,047", model.drop[1]));
     check_counters();
   endtask
 

@@ -15,12 +15,13 @@ module bp_camera #(
   bit first_word;
 
   // Free-running pixel clock, data changes on the falling edge. A test may delay
-  // the start once, at time 0, to line up the lanes in one core cycle.
+  // the start once, at time 0, to line up the lanes in one core cycle, and may
+  // change the period between rows.
   initial begin
     pclk = 0;
     #(PHASE_NS);
     if (camera_delay_ns[LANE] > 0.0) #(camera_delay_ns[LANE]);
-    forever #(PCLK_NS / 2) pclk = ~pclk;
+    forever #(camera_period_ns[LANE] / 2) pclk = ~pclk;
   end
 
   always @(posedge pclk) begin
@@ -71,7 +72,7 @@ module bp_camera #(
 
     // start code and header
     emit(12'hFFF);
-    model.row_begin(row, $realtime + PCLK_NS / 2);
+    model.row_begin(row, $realtime + camera_period_ns[LANE] / 2);
     emit(12'h000);
     emit(12'h000);
     emit(12'h200);
@@ -103,14 +104,14 @@ module bp_camera #(
     // a header alone, closed by the next start code after some blanking
     if (row.kind == ROW_STUB) begin
       for (int index = 0; index < row.blank; index++) emit(blank_word());
-      model.row_end(LANE, $realtime + PCLK_NS / 2);
+      model.row_end(LANE, $realtime + camera_period_ns[LANE] / 2);
       camera_busy[LANE] = 0;
       return;
     end
 
     // a start code follows at once and closes the row
     if (row.kind == ROW_CUT) begin
-      model.row_end(LANE, $realtime + PCLK_NS / 2);
+      model.row_end(LANE, $realtime + camera_period_ns[LANE] / 2);
       camera_busy[LANE] = 0;
       return;
     end
@@ -131,7 +132,7 @@ module bp_camera #(
       emit(12'h000);
       emit(12'h300);
     end
-    sampled = $realtime + PCLK_NS / 2;
+    sampled = $realtime + camera_period_ns[LANE] / 2;
     model.row_end(LANE, sampled);
 
     // blanking, which may open with a near miss of a sync code; never after a lost end code,

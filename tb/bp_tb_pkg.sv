@@ -59,6 +59,7 @@ package bp_tb_pkg;
   int camera_word[4] = '{default: 0};
   realtime camera_delay_ns[4] = '{default: 0.0};
   bit camera_core_rate[4] = '{default: 0};
+  realtime camera_period_ns[4] = '{default: PCLK_NS};
   int next_row_id = 0;
 
   // Pixel source
@@ -230,8 +231,9 @@ package bp_tb_pkg;
       if (row.row >= effective_rows()) return;
       if (held(cam) >= QUOTA || held_total() >= SLOTS) begin
         drop[cam]++;
-        $display("%t model: camera %0d row %s%0d gets no slot (camera holds %0d, pool holds %0d)",
-                 $realtime, cam, exposure_name(row.long_exp), row.row, held(cam), held_total());
+        if (drop[cam] <= 10 || drop[cam] % 500 == 0)
+          $display("%t model: camera %0d row %s%0d gets no slot (camera holds %0d, pool holds %0d, %0d refused)",
+                   $realtime, cam, exposure_name(row.long_exp), row.row, held(cam), held_total(), drop[cam]);
       end else begin
         open_slot[cam] = 1;
       end
