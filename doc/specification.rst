@@ -680,13 +680,13 @@ written independently of the RTL and has the following runs.
    * - ``resets``
      - ``rst_n`` and each ``LANE_RESET`` bit alone, in mid-traffic, with an access in the first cycle after each reset ends
    * - ``row_errors``
-     - Short and long rows, a lost end code, a start code inside a row, bad CRC and bad headers. The scoreboard checks that neighbouring slots are untouched
+     - Short and long rows, a lost end code, a start code inside a row, bad CRC and bad headers. The scoreboard checks that neighbouring slots are untouched. One row of camera 2 at a 3 ns pixel clock, beyond the specified rate, overflows its write port, and the run checks bit 6 of ``ERROR``, the freed slot and the next row of that camera
    * - ``pairing``
      - Lost rows close together, orphans, the quota and refused rows. The scoreboard counts every later tuple
    * - ``short_first``
      - One camera sends its short rows first
    * - ``frame_wrap``
-     - Bad rows at the end of a frame, and ``FRAME_ROWS`` settings that match and do not match the frames
+     - Bad rows at the end of a frame, and ``FRAME_ROWS`` settings that match and do not match the frames. Camera 1 then holds its quota while other tuples are read, until ``DROP_CAM1`` passes 2,048
    * - ``lane_reset_stale``
      - A lane reset while rows of that camera are waiting, followed by a later frame with the same row numbers
    * - ``spi``
@@ -859,11 +859,13 @@ them, among them 74 synchronizer stages and 12 lane reset bits.
 
 Line and branch coverage of the RTL over all bench runs is measured by
 ``make coverage`` and joins CI when the RTL is frozen. The bar is 90% of lines
-and 90% of branches. The 12 runs cover 98.5% of the lines (919 of 933) and 98.0%
-of the branches (345 of 352). What they miss is all in the write port: its
-handling of a queue overflow, and of entries that a lane never sends (a header
-inside an open row, a word after word 255). The pins cannot cause either at the
-specified rates.
+and 90% of branches. In the top's sign-off (run r36's netlists, the bench of
+commit a196cca), the 12 runs cover 99.4% of the lines
+(945 of 951) and 99.2% of the branches (357 of 360). What they miss is all in
+the write port: a second overflow while a row is already being discarded, and
+entries that a lane never sends (a header inside an open row, a word after word
+255). No run reaches the first, which needs a pixel clock beyond the specified
+rate, and a lane never sends the others.
 
 Results
 -------
