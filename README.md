@@ -74,8 +74,8 @@ was timed; run r35 is the flow of commits 63a8551 and 56131fc with
 | Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5 at either level (`make wire-layers`) | r36 |
 | Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | met: VDD 0.871% (0.099% + 0.772%), VSS 0.787% (0.116% + 0.671%); run r36's `bp_core` alone VDD 0.099%, VSS 0.119%, and the top's IR check passes in its sign-off, not summed (see the open items) | `make ir-report`, r34; r36 |
 | Size | about 31,000 placed cells | 60,864 placed in `bp_core` (core cells other than fill cells, on its final database), 14,251 at the top (fill, pads and `bp_core` aside, the top's flow report); planned size corrected | r36 |
-| Mutants | top 26 of 30 and 14 of 20; `bp_core` 85% | top 90% and 80% of control, met; `bp_core` 86.7% and 95% of control with its own bench (`bp_core_tb`), which is its main bench and what a release counts, met | r31; both pass again in r36 (the top in a run of its own, `--only`) |
-| Coverage | 90% of lines and branches | `bp_core` 96.1% and 94.7% with `bp_core_tb`; top 98.5% and 98.1% | r31; both pass again in r36 |
+| Mutants | top 26 of 30 and 14 of 20; `bp_core` 85% | top 28 of 30 and 17 of 20 of control with the chip bench of commit a196cca (27 and 16 with the bench before it), met, its five survivors listed with their reasons in the specification (section Results); `bp_core` 86.7% and 95% of control with its own bench (`bp_core_tb`), which is its main bench and what a release counts, met | top: r36's netlists, `--only bench,gatesim,coverage,mutants` at commit a196cca; `bp_core`: r31, passes again in r36 |
+| Coverage | 90% of lines and branches | top 99.4% and 99.2% (945 of 951, 357 of 360) with the chip bench of commit a196cca; `bp_core` 96.1% and 94.7% with `bp_core_tb` | top: same run as the mutants; `bp_core`: r31, passes again in r36 |
 
 ## What is closed and what is open
 
@@ -150,6 +150,13 @@ Open:
 - The output-window report judges 50% crossings only: timed with 4 mA pads
   it passes with transitions of 10.6 ns, longer than the period. The swing is
   judged by the output bank simulation (`make sso`), not by the report.
+- A weakness of the write port, read from the RTL, that no run reaches: after
+  an overflow, a header that arrives in the cycle in which the broken row's
+  closing entry finds room in the queue is lost with the row behind it, while
+  the interface specification says that the port resumes at the next header.
+  Only a pixel clock beyond the specified rate can cause it. The chip bench's
+  overflow case (run `row_errors`, one row at a 3 ns pixel clock) passes. The
+  RTL is frozen and unchanged.
 - One run of `make ci` on commit 748648e failed its bench step: sign-off's
   mutant bench could not start a test script ("Text file busy" from
   `prlimit`). The run again on the same commit passed all 7 steps. The race
