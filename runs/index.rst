@@ -521,6 +521,17 @@ the DRC count of the detailed router.
      - 0 router; DRC not run
      - not counted
      - not counted
+   * - r36
+     - a15e8e1
+     - ``berthoudpass``
+     - from synthesis to a filled GDS on round 7's views; full sign-off: every check passes but the routing ``tool:`` row and DRC, whose latch-up deck reached its time-out
+     - \+0.510 (sign-off, slow, without fill)
+     - 0.000
+     - \+0.096 (sign-off, fast, without fill)
+     - not reported
+     - 0 router; DRC timed out
+     - 14,251
+     - 301,597
 
 Records
 -------

@@ -185,19 +185,33 @@ pads on TopMetal2 counted as nets above Metal5):
   equivalence, RTL, bench, coverage, structure, placement, grid, macros,
   antennas, electrical limits, clocks, constraints and exceptions.
 
-Its chip DRC, on the GDS with ``bp_core``'s own fill, the chip's fill and the
-seal ring, was still running when this record was written: the density deck
-(2,738 s), the wells, front-end and back-end decks and the extra rules'
-parts 1, 2, 3 and 5 had ended, not yet judged by the run; the extra rules'
-parts 0 and 4 had run for 2.4 hours. The run therefore gave no verdict, and
-``runs/signoff.csv`` keeps run r34's figures for the top. Gate-level
-simulation (which then passed in it too, 24 of 24 items, at 8,604 s),
-mutants and the level check waited in it behind the DRC decks; a run of
-their own
-(``--only coverage,mutants,gatesim,levels -j 4``) passed all four: gate-level
-simulation 24 of 24 items, mutants 2 of 2 (its notes list 7 survivors, 3 of
-all mutants and 4 of control logic), and the level check, which finds
-``bp_core``'s run passed.
+That first run's chip DRC, on the GDS with ``bp_core``'s own fill, the
+chip's fill and the seal ring, had not ended when the machine stopped: the
+extra rules' parts 0 and 4 had run for 2.4 hours. Gate-level simulation,
+mutants and the level check passed in a run of their own (``--only
+coverage,mutants,gatesim,levels -j 4``): gate-level simulation 24 of 24
+items, mutants 2 of 2 (its notes list 7 survivors, 3 of all mutants and 4 of
+control logic), and the level check, which finds ``bp_core``'s run passed.
+
+The same command was run again on the same data, with only the strict
+antenna deck and a bench run of the next commit beside it (3 hours 54
+minutes): **SIGNOFF FAIL berthoudpass**, 28 checks passed, failed: drc,
+open: routing (the ``tool:`` row, same result). Its DRC check::
+
+    ERROR drc          2 of 3 items passed, 14055 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
+
+The GDS items (no database shape missing from the GDS, no cell that differs)
+pass. The density deck (2,894 s), the wells, front-end and back-end decks and
+the extra rules' parts 1, 2, 3 and 5 ended; part 4 (latch-up, ``LU.c``),
+which took 2.6 hours on run r34's chip, reached the time-out, and part 0
+(the fill and front-end rules) was still running when the run ended, so no
+deck was judged. Every other check passed: setup +0.510 ns at slow, hold
++0.096 ns at fast, power 144.79 mW, LVS, IR drop, gate-level simulation (24
+of 24 items), mutants (the same 7 survivors) and the level check. The run
+recorded its figures in ``runs/signoff.csv``, which now holds run r36's for
+the top. The top's configuration now sets ``patience = 6``, so that each deck
+may run six hours.
 
 Reports on both levels' parasitics with fill
 --------------------------------------------

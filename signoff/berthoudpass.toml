@@ -2,6 +2,10 @@
 include = "signoff/berthoudpass.limits.toml"
 design = "design.json"
 
+# Allow each tool six times its usual time. The chip's latch-up and fill rules run flat on one
+# thread, and took 2.6 hours on the chip of run r34 and over 3 hours on that of run r36.
+patience = 6
+
 # bp_core's folder, as the top's flow took it (make BP_CORE_DIR=...)
 [vars]
 bp_core_dir = "build/bp_core"

@@ -23,14 +23,13 @@ those views. The chip is **not signed off**.
   bp_core-fill-timing`) passes in both modes at slow and fast: setup +0.031
   ns at slow, hold +0.143 ns at fast, no pin over a slew, capacitance or
   fanout limit.
-- The top on those views (run r36): every sign-off check that ended passes
-  but the `tool:` row of routing, among them setup (+0.510 ns at slow) and
-  hold (+0.096 ns at fast) on sign-off's extraction without fill, LVS, IR
-  drop and crossings; gate-level simulation, mutants and the level check,
-  which finds `bp_core`'s run passed, pass in a run of their own
-  (`--only`). Its DRC of the chip's GDS, with `bp_core`'s own fill in it,
-  had not ended when these figures were written, so the run gave no verdict
-  (see the open items).
+- The top on those views (run r36): its full sign-off ends **SIGNOFF FAIL**
+  on DRC alone, whose latch-up deck reached its three-hour time-out, so that
+  no deck was judged (see the open items). Every other check passes but the
+  `tool:` row of routing, among them setup (+0.510 ns at slow) and hold
+  (+0.096 ns at fast) on sign-off's extraction without fill, LVS, IR drop,
+  crossings, gate-level simulation, mutants and the level check, which finds
+  `bp_core`'s run passed.
 - The `core_clk` tree misses its insertion and skew (see the open items).
 
 The RTL is frozen at commit f79eb58. After it, one change was made, with its
@@ -43,14 +42,12 @@ Figures come from run r36, except where a row names another run. Run r36:
 `bp_core` built from a clean checkout through route ECO rounds 1 to 5 (flow
 of commit 2f87e49) and round 7 (commit 1b6beec), its final stage with its
 own metal fill, and its full sign-off with DRC; the top built from synthesis
-on its views to a filled GDS and its full sign-off, whose DRC had not ended
-when these figures were written (gate-level simulation, coverage, mutants
-and the level check also ran in a run of their own, `--only`); and `make
-reports` (constraint check, lanes and output window, flat timing, `core_clk`
-tree, floorplan and signal layers; the summed IR drop and the strict antenna
-deck did not run to their end, see the open items) on both levels'
-parasitics with fill, each level's extraction with its fill as grounded
-neighbours.
+on its views to a filled GDS and its full sign-off (commit c29478b, FAIL
+on the DRC time-out alone); `make reports` (constraint check, lanes and
+output window, flat timing, `core_clk` tree, floorplan and signal layers,
+commit a15e8e1) on both levels' parasitics with fill, each level's
+extraction with its fill as grounded neighbours; and `make ir-report` and
+`make antenna-strict` (commit db77373) on the top's sign-off report and GDS.
 Sign-off's own timing leaves fill out; `make bp_core-fill-timing` and the
 reports read it. Run r34 (flow of commit f1771ab) is the run before the fill
 was timed; run r35 is the flow of commits 63a8551 and 56131fc with
@@ -63,7 +60,7 @@ was timed; run r35 is the flow of commits 63a8551 and 56131fc with
 | Core clock, setup | 100 MHz at 1.08 V, 125 C | met with fill: `bp_core` +0.031 ns at slow (`make bp_core-fill-timing`, both modes); flat +0.030 ns at slow, inside `bp_core` (`make flat-timing`). Sign-off, whose extraction leaves fill out: `bp_core` +0.096 ns, top +0.510 ns (`out_data[23]`) | r36 |
 | Hold | slow and fast corners | met with fill: `bp_core` +0.143 ns at fast; flat +0.132 ns at fast in both modes. Sign-off without fill: `bp_core` +0.124 ns at fast, top +0.096 ns | r36 |
 | `core_clk` insertion, skew | at most 3.5 ns, 0.6 ns, flat | missed, with fill: 4.298 ns and 1.360 ns at slow, 0.729 ns spread at fast (insertion 2.065 ns at fast met); run r34 without fill: 4.084, 1.176 and 0.647 ns. With the clocking of run r35 (not the default, its `bp_core` not signed off, without fill): spread met, 0.362 ns at slow and 0.255 ns at fast; insertion 3.594 ns at slow, missed, and 1.661 ns at fast | `make clock-report`, r36 and r35 |
-| Port register skew (sign-off `clocks`) | at most 0.5 ns | met at both levels in sign-off | r34 |
+| Port register skew (sign-off `clocks`) | at most 0.5 ns | met at both levels in sign-off | r36 |
 | Lane data-to-clock spread, insertion | at most 2.0 ns, 3.5 ns | met with fill: 1.232 ns widest (lane 2), insertion 1.726 to 2.080 ns at slow | `make lane-output-report`, r36 |
 | Output window | 3.5 ns setup, 2.5 ns hold at the pins, both corners | met at both corners with the 16 mA pads, with fill: every pin settles at least 3.965 ns before and holds 3.873 ns after `out_clk` at slow (4.421 and 4.270 ns at fast), transitions up to 2.81 ns. With the whole south bank switching through 2 nH bond wires the outputs move by at most 0.13 ns (estimate) | `make lane-output-report`, r36; `make sso` |
 | Release latency | at most 10 cycles | 9 | chip bench `latency` |
@@ -72,7 +69,7 @@ was timed; run r35 is the flow of commits 63a8551 and 56131fc with
 | Starting utilization | 53% | 51.8% (the core is heightened to keep 100 um between `bp_core` and the keep-out) | `make ir-report` floorplan check, r36 |
 | Core aspect | 1.0 to 1.2 | 1.028 | `make ir-report` floorplan check, r36 |
 | Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5 at either level (`make wire-layers`) | r36 |
-| Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | met: VDD 0.871% (0.099% + 0.772%), VSS 0.787% (0.116% + 0.671%); run r36's `bp_core` alone VDD 0.099%, VSS 0.119%, and the top's IR check passes in its sign-off, not summed (see the open items) | `make ir-report`, r34; r36 |
+| Static IR drop | 2.5% per rail (1.5% `bp_core`, 1.0% top) | met: VDD 0.871% (0.099% in `bp_core` + 0.772% at the top), VSS 0.790% (0.119% + 0.671%) | `make ir-report`, r36 |
 | Size | about 31,000 placed cells | 60,864 placed in `bp_core` (core cells other than fill cells, on its final database), 14,251 at the top (fill, pads and `bp_core` aside, the top's flow report); planned size corrected | r36 |
 | Mutants | top 26 of 30 and 14 of 20; `bp_core` 85% | top 28 of 30 and 17 of 20 of control with the chip bench of commit a196cca (27 and 16 with the bench before it), met, its five survivors listed with their reasons in the specification (section Results); `bp_core` 86.7% and 95% of control with its own bench (`bp_core_tb`), which is its main bench and what a release counts, met | top: r36's netlists, `--only bench,gatesim,coverage,mutants` at commit a196cca; `bp_core`: r31, passes again in r36 |
 | Coverage | 90% of lines and branches | top 99.4% and 99.2% (945 of 951, 357 of 360) with the chip bench of commit a196cca; `bp_core` 96.1% and 94.7% with `bp_core_tb` | top: same run as the mutants; `bp_core`: r31, passes again in r36 |
@@ -89,7 +86,7 @@ its own metal fill, the top with pad ring, seal ring and metal fill), the scan s
 through all four chains (`make scan-sim`), the four-state reset simulation in
 Icarus (`make fourstate`), the lane and output-window report on the routed
 top (met at both corners), the static IR drop summed per rail (met, run
-r34), the
+r36), the
 output drive (review row S3: 16 mA pads, the lowest drive that meets the
 window with a full swing), and the project's reports of flat timing,
 `core_clk` tree, IR drop, routed signal layers and antennas across the
@@ -108,12 +105,12 @@ bp_core-fill-timing`), it passes setup (+0.031 ns at slow), hold (+0.143 ns
 at fast) and every slew, capacitance and fanout limit in both modes at both
 corners. Flat timing across both levels, each with its fill, passes in both
 modes at both corners (run r36: setup +0.030 ns at slow, hold +0.132 ns at
-fast). The top on those views (run r36) passes every sign-off check that
-ended but the `tool:` row of routing, with its LVS and its level check; its
-DRC had not ended (see the open items). The chip's DRC with the chip's fill
-and the kit's fill over `bp_core` passed alone on run r34's GDS (2.7 hours).
-The chip draws 144.75 mW at typical, 63.16 mW of it in `bp_core` (run
-r34's sign-off; `bp_core`'s run r36 reads 63.14 mW).
+fast). The top on those views (run r36) passes every sign-off check but
+DRC, which timed out, and the `tool:` row of routing, with its LVS and its
+level check (see the open items). The chip's DRC with the chip's fill and
+the kit's fill over `bp_core` passed alone on run r34's GDS (2.7 hours).
+The chip draws 144.79 mW at typical (run r36's sign-off), 63.14 mW of it in
+`bp_core`.
 
 Open:
 
@@ -175,24 +172,21 @@ Open:
   rebuilds its database; its repair left 12 of its 40 buffers 50 to 219 um
   from their drivers, which the later rounds' extracted repairs read as
   routed.
-- The top's sign-off of run r36 (`signoff run signoff/berthoudpass.toml`,
-  every check, 3 jobs) had passed every check that had ended, but the
-  `tool:` row, after 1.5 hours (gate-level simulation, mutants and the level
-  check waited behind the DRC decks and passed in a run of their own); the chip's DRC on the GDS with `bp_core`'s own fill, the
-  chip's fill and the seal ring was still running (the extra rules' parts 0
-  and 4, after 2.4 hours; the front-end, back-end, density, wells and other
-  extra decks had ended, not yet judged by the run) when these figures were
-  written,
-  and the run's figures are not in `runs/signoff.csv`, which keeps run
-  r34's for the top. The project's summed IR report (`make ir-report`)
-  reads the top's run report, so it did not run on run r36 either; each
-  level's own IR check passes in sign-off. The strict antenna deck (`make
-  antenna-strict`), run beside the top's DRC, reached the reports' one-hour
-  time-out and failed; it has not judged run r36's chip.
+- The chip's DRC on run r36's GDS, with `bp_core`'s own fill, the chip's
+  fill and the seal ring, has not been judged. The top's full sign-off
+  (`signoff run signoff/berthoudpass.toml`, every check, 3 jobs, 3 hours 54
+  minutes, commit c29478b) ends SIGNOFF FAIL on DRC alone: the extra rules'
+  part 4 (latch-up) had not ended after 180 minutes, its time-out at the
+  default patience of 3, and part 0 was still running, so no deck was
+  judged. The density, wells, front-end and back-end decks and the extra
+  rules' parts 1, 2, 3 and 5 ended. Part 4 took 2.6 hours on run r34's
+  chip. The top's configuration now sets `patience = 6`; the next step is
+  that run again, or `--only drc`, with the machine to itself.
 
-Every miss stands in `signoff/pending` with its figure. `runs/signoff.csv`
-holds the figures that the sign-off of `bp_core` and the top (run r34)
-recorded.
+Every miss stands in `signoff/pending` with its figure. The DRC time-out
+has no row there, since no deck was judged. `runs/signoff.csv` holds the
+figures that the sign-off runs of `bp_core` and the top recorded (run r36;
+the top's run ended FAIL on the DRC time-out only).
 
 ## Required tools
 
