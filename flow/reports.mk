@@ -287,7 +287,8 @@ wire-layers-fails:
 # Antennas across the partition's edge, with the kit's antenna deck made stricter (scripts/antenna_strict.py):
 # sign-off's antenna check reads each level's own wires, and the kit's deck counts a diode that only a higher
 # metal joins, so neither sees a top wire that reaches a gate inside bp_core unprotected on a lower metal
-ANTENNA_TIMEOUT ?= 7200
+# The deck runs on one thread over the whole filled chip, which took over two hours on run r36's chip
+ANTENNA_TIMEOUT ?= 14400
 .PHONY: antenna-strict antenna-strict-fails
 antenna-strict:
 	$(call require,$(BUILD)/berthoudpass/final.gds,berthoudpass-gds)

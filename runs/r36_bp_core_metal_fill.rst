@@ -232,11 +232,21 @@ Reports on both levels' parasitics with fill
   at fast), transitions up to 2.812 ns;
 - the floorplan checks, the constraint check of both levels and modes, and
   the signal layers (no wire or via above Metal5 at either level) pass;
-- the summed IR report did not run: it reads the top's sign-off report,
-  which the unfinished run had not written (``bp_core`` alone: VDD 0.099%,
-  VSS 0.119%); the strict antenna deck on the chip's GDS, run beside the
-  top's DRC, reached the reports' one-hour time-out (``REPORT_TIMEOUT``) at
-  its TopMetal2 ratio and failed (run r34's took 76 minutes alone).
+- the summed IR report did not run at first: it reads the top's sign-off
+  report, which the unfinished run had not written. Once the second run had
+  written it, ``make ir-report`` passed::
+
+      rail        bp_core %    top %    sum %   sum mV  worst instances
+      VDD             0.099    0.772    0.871     10.4  clock_split_2, u_core
+      VSS             0.119    0.671    0.790      9.5  clkbuf_1_1_0_core_clk, u_core
+
+- the strict antenna deck on the chip's GDS, run beside the top's first
+  DRC, reached the reports' one-hour time-out (``REPORT_TIMEOUT``) at its
+  TopMetal2 ratio and failed (run r34's took 76 minutes alone). Beside the
+  second, with the target's own two-hour time-out (``ANTENNA_TIMEOUT``), it
+  reached the TopMetal1 ratio after 1 hour 47 minutes and was stopped, since
+  two ratios were left; it was started again with four hours, which is now
+  the default.
 
 Crossings
 ---------
@@ -462,9 +472,10 @@ limit.
 Not run
 -------
 
-- The top's sign-off run to its end: its chip DRC (the extra rules' parts 0
-  and 4), its verdict and its recorded figures;
-  the summed IR report and the strict antenna deck on run r36's chip.
+- The chip's DRC to its end: the top's second sign-off run timed out in
+  the extra rules' part 4 with part 0 still running, so no deck was judged.
+- The strict antenna deck on run r36's chip to its end (see the README for
+  its state when this record was last written).
 - The chip's DRC on the trial with ``bp_core``'s own fill as a whole. Sign-off's DRC of
   the trial's chip GDS (``--only drc``) was started twice beside the main
   chain's route ECO rounds and stopped both times when the machine's free

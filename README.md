@@ -46,8 +46,10 @@ on its views to a filled GDS and its full sign-off (commit c29478b, FAIL
 on the DRC time-out alone); `make reports` (constraint check, lanes and
 output window, flat timing, `core_clk` tree, floorplan and signal layers,
 commit a15e8e1) on both levels' parasitics with fill, each level's
-extraction with its fill as grounded neighbours; and `make ir-report` and
-`make antenna-strict` (commit db77373) on the top's sign-off report and GDS.
+extraction with its fill as grounded neighbours; and `make ir-report`
+(commit db77373) on the sign-off reports of both levels. The strict antenna
+deck (`make antenna-strict`) has not ended on run r36's chip (see the open
+items).
 Sign-off's own timing leaves fill out; `make bp_core-fill-timing` and the
 reports read it. Run r34 (flow of commit f1771ab) is the run before the fill
 was timed; run r35 is the flow of commits 63a8551 and 56131fc with
@@ -182,6 +184,13 @@ Open:
   rules' parts 1, 2, 3 and 5 ended. Part 4 took 2.6 hours on run r34's
   chip. The top's configuration now sets `patience = 6`; the next step is
   that run again, or `--only drc`, with the machine to itself.
+- The strict antenna deck (`make antenna-strict`) on run r36's chip had
+  not ended when these figures were written, and its verdict is not known
+  (it works through the layers' ratios from Metal1 up, and had reached
+  Via4). It has judged only run r34's chip, which had no marker (76 minutes
+  alone). A first attempt beside the top's DRC was stopped at its TopMetal1
+  ratio just before the target's time-out, then two hours, which is now four
+  (`ANTENNA_TIMEOUT`).
 
 Every miss stands in `signoff/pending` with its figure. The DRC time-out
 has no row there, since no deck was judged. `runs/signoff.csv` holds the
