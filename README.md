@@ -187,8 +187,8 @@ Open:
 - The strict antenna deck (`make antenna-strict`) on run r36's chip had
   not ended when these figures were written, and its verdict is not known
   (it works through the layers' ratios from Metal1 up, and had reached
-  Via4). It has judged only run r34's chip, which had no marker (76 minutes
-  alone). A first attempt beside the top's DRC was stopped at its TopMetal1
+  TopMetal1 after two hours, with two ratios left). It has judged only run
+  r34's chip, which had no marker (76 minutes alone). A first attempt beside the top's DRC was stopped at its TopMetal1
   ratio just before the target's time-out, then two hours, which is now four
   (`ANTENNA_TIMEOUT`).
 
